@@ -1,0 +1,121 @@
+Inishmore-WRP interface
+=======================
+
+This document gives what is seen at the ports and in the registers of
+``wrp``. The arithmetic behind the pixel values is in the specification.
+
+Ports
+-----
+
+Every port is registered inside the block, on inputs and outputs alike.
+
+=====================  =====  =====  ==========================================
+port                   dir    bits   meaning
+=====================  =====  =====  ==========================================
+``clk``                in     1      core clock, 888.8 ps
+``rst_n``              in     1      core reset, asynchronous, active low
+``pclk``               in     1      APB clock, 5 ns, asynchronous to ``clk``
+``presetn``            in     1      APB reset, asynchronous, active low
+``axi_arvalid``        out    1      AXI4 read address valid
+``axi_arready``        in     1
+``axi_arid``           out    2      0 mesh, 1 inset fill, 2 periphery fill
+``axi_araddr``         out    32     byte address, 16-byte aligned
+``axi_arlen``          out    8      beats minus one
+``axi_rvalid``         in     1
+``axi_rready``         out    1
+``axi_rid``            in     2
+``axi_rdata``          in     128
+``axi_rresp``          in     2      OKAY is 0; any other value is an error
+``axi_rlast``          in     1      not needed by the block; beats are counted
+``pix_valid``          out    1      a pixel leaves in this cycle
+``pix_data``           out    30     RGB10, red in [29:20]
+``pix_sof``            out    1      first pixel of a frame, with ``pix_valid``
+``pix_eol``            out    1      last pixel of a line, with ``pix_valid``
+``pix_credit``         in     1      the consumer returns one credit
+``apb_psel``           in     1      APB3 slave on ``pclk``
+``apb_penable``        in     1
+``apb_pwrite``         in     1
+``apb_paddr``          in     12     byte address; bits 1:0 are ignored
+``apb_pwdata``         in     32
+``apb_prdata``         out    32
+``apb_pready``         out    1
+``apb_pslverr``        out    1
+``scan_en``            in     1      shift enable, low in function mode
+``scan_in``            in     9      chains 0 to 7 on ``clk``, 8 on ``pclk``
+``scan_out``           out    9
+=====================  =====  =====  ==========================================
+
+``ARSIZE`` is 16 bytes and ``ARBURST`` INCR for every burst. They are not
+ports; the chip ties them off.
+
+Registers
+---------
+
+The registers are 32 bits wide, at word addresses on APB. Shadowed
+registers are copied to the active set at the frame start that follows a
+commit. A read of a shadowed register returns the shadow value.
+
+==========  ==================  ======  =====================================================
+address     register            access  fields
+==========  ==================  ======  =====================================================
+0x000       ``CTRL``            RW      [0] ``RUN``; [1] ``COMMIT`` (write 1 to arm; reads 1
+                                        until the copy; a write of 0 changes nothing)
+0x004       ``STATUS``          RO/W1C  [0] ``IDLE``; [1] ``FRAME_ACTIVE``; [8] ``CLAMP``
+                                        (sticky, write 1 clears); [9] ``AXI_ERROR`` (sticky,
+                                        write 1 clears)
+0x008       ``FRAME_COUNT``     RO      [15:0] frames completed since reset, wraps
+0x010       ``FRAME_SIZE``      shadow  [5:0] ``WIDTH_CELLS`` (W / 32); [26:16] ``HEIGHT``
+0x014       ``GAZE``            shadow  [10:0] ``X``; [26:16] ``Y``
+0x018       ``PUPIL``           shadow  [7:0] ``FX``; [15:8] ``FY``
+0x01C       ``FALLOFF_SHIFT``   shadow  [4:0] ``S``
+0x020       ``MESH_BASE0``      shadow  [31:9] address of mesh 0; [8:0] read 0
+0x024       ``MESH_BASE1``      shadow  as ``MESH_BASE0``
+0x028       ``MESH_BASE2``      shadow  as ``MESH_BASE0``
+0x02C       ``MESH_BASE3``      shadow  as ``MESH_BASE0``
+0x030       ``INSET_BASE``      shadow  [31:8] address of the inset image; [7:0] read 0
+0x034       ``INSET_PITCH``     shadow  [8:0] tiles per image row
+0x038       ``PERIPH_BASE``     shadow  [31:8] address of the periphery image
+0x03C       ``PERIPH_PITCH``    shadow  [8:0] tiles per image row
+0x200+4i    ``FALLOFF[i]``      shadow  [8:0] table entry ``i``, 0 <= i < 64; a write stores
+                                        ``min(value, 256)``
+==========  ==================  ======  =====================================================
+
+All fields not listed read 0 and ignore writes. Every register resets to 0.
+
+Responses
+~~~~~~~~~
+
+==============================================  ======================================
+case                                            response
+==============================================  ======================================
+read or write of a listed register              OKAY
+write of a shadowed register while ``COMMIT``   ``apb_pslverr``; nothing changes
+is set
+access to an unlisted address                   ``apb_pslverr``; reads return 0
+any access while the core is in reset           ``apb_pslverr`` at once; reads return 0
+write of ``FRAME_COUNT``                        ``apb_pslverr``; nothing changes
+==============================================  ======================================
+
+An APB transfer takes at least the round trip through the two clock
+domains, about four ``pclk`` cycles; ``apb_pready`` is low until then.
+
+Requests that meet
+------------------
+
+====================================================  ==================================================
+case                                                  outcome
+====================================================  ==================================================
+APB write of a shadowed register in the cycle of the  the write is refused when ``COMMIT`` was still set
+frame-start copy                                      as it reached the core; otherwise it lands in the
+                                                      shadow set and waits for the next commit
+APB write of ``COMMIT`` while a frame runs            the copy waits for the next frame start
+fill beat and pixel read on one bank                  the read goes first; the beat waits in its queue
+two lookups miss on one tile, in one pixel or in two  one fill, one slot
+pixels in a row
+a hit on a slot whose fill is in flight               no stall at lookup; the pixel waits at bank read
+                                                      until the fill has written all 16 beats
+credit return in the cycle in which a pixel leaves    both are counted
+AXI beat with ``RRESP`` not OKAY                      the data is used as delivered, ``AXI_ERROR`` sets
+``CLAMP`` or ``AXI_ERROR`` set in the cycle of a      the event wins; the bit stays set
+write 1 to clear
+====================================================  ==================================================

@@ -1,0 +1,453 @@
+Inishmore-WRP specification
+===========================
+
+Inishmore-WRP is the warp compositor of a headset display processor, one
+hard macro per eye. It produces one RGB10 pixel per cycle of ``clk``
+(1.125 GHz, 888.8 ps) in ASAP7 at the SS corner (0.63 V, 100 C). Each output
+pixel blends a gaze-centred, full-resolution inset layer over a
+half-resolution periphery layer. Both layers are inverse-warped by a
+pupil-swim displacement mesh and sampled bilinearly from tile caches that
+fill over one AXI4 read port. The block is one flat level named ``wrp``
+with about 50,000 standard cells and nine SRAM macros.
+
+This document is the reference for the RTL, the reference model in
+``model/`` and the testbench. Where it gives a formula, the formula is
+bit-exact: the model implements it literally and the RTL must match it on
+every output pixel. The port and register view is in the interface
+document (``doc/interface.rst``).
+
+Normal operation
+----------------
+
+Software writes a parameter set over APB into shadow registers, sets
+``CTRL.COMMIT`` and ``CTRL.RUN``. At the next frame start the block copies
+the shadow set to its active set, fetches the first rows of the four
+calibration meshes, blends them into the vertex SRAM and starts the raster.
+From then on one pixel enters the pipeline in every cycle in which the
+global enable ``advance`` is high, and one pixel leaves on the pixel stream
+about 80 cycles later. Frames follow each other while ``CTRL.RUN`` is set.
+
+Frame geometry
+--------------
+
+The output frame is ``W`` x ``H`` pixels with ``W = 32 * WIDTH_CELLS``
+(``WIDTH_CELLS`` from 1 to 63, so ``W`` is at most 2,016) and ``H`` from
+1 to 2,047 lines. A field value of 0 is taken as 1. Pixels are produced in
+raster order: ``x`` from 0 to ``W - 1`` within a line, lines ``y`` from 0
+to ``H - 1``.
+
+The displacement mesh has one vertex every 32 pixels in both directions.
+Vertex column ``c`` lies at ``x = 32c`` and vertex row ``r`` at
+``y = 32r``. A frame uses columns 0 to ``WIDTH_CELLS`` and rows 0 to
+``((H - 1) >> 5) + 1``.
+
+Number formats
+--------------
+
+==================  ===========================================  ==============
+quantity            format                                       unit
+==================  ===========================================  ==============
+displacement        signed 12.4, 16 bits two's complement        1/16 pixel
+pupil fraction      unsigned 0.8                                 1/256
+source coordinate   unsigned, 6 fraction bits                    1/64 pixel
+filter fraction     unsigned 6 bits                              1/64
+falloff weight      unsigned 9 bits, 0 to 256                    1/256
+pixel               RGB10: red [29:20], green [19:10], blue [9:0]
+==================  ===========================================  ==============
+
+In the formulas below ``>>>`` is an arithmetic shift right (floor
+division by a power of two), ``>>`` a logical one on a non-negative value,
+and ``clamp(v, lo, hi)`` is ``min(max(v, lo), hi)``.
+
+Mesh blend
+----------
+
+Four calibration meshes lie in memory at ``MESH_BASE0`` to ``MESH_BASE3``.
+Mesh ``m`` holds vertex ``(c, r)`` as one 64-bit little-endian word at byte
+address ``MESH_BASEm + 512 r + 8 c``. The word holds four signed 12.4
+components:
+
+==========  ================================
+bits        component
+==========  ================================
+[15:0]      inset ``dx``
+[31:16]     inset ``dy``
+[47:32]     periphery ``dx``
+[63:48]     periphery ``dy``
+==========  ================================
+
+A mesh row is 512 bytes, so one 16-byte AXI beat carries vertices ``2k``
+and ``2k + 1``.
+
+The pupil fractions ``px`` and ``py`` (``PUPIL`` register) weight the
+meshes bilinearly::
+
+    w0 = (256 - px) * (256 - py)
+    w1 = px * (256 - py)
+    w2 = (256 - px) * py
+    w3 = px * py
+    b  = (m0 * w0 + m1 * w1 + m2 * w2 + m3 * w3 + 32768) >>> 16
+
+for each component separately, where ``mk`` is that component of mesh
+``k``'s vertex. ``b`` fits in 17 bits before the clamp.
+
+The blended row is then clamped, component by component, in order of
+increasing column::
+
+    a(0) = clamp(b(0), -256, 256)
+    a(c) = clamp(clamp(b(c), -256, 256), a(c-1) - 128, a(c-1) + 128)   for c = 1 .. WIDTH_CELLS
+
+The first clamp bounds every displacement to 16 pixels. The second bounds
+the change between neighbouring vertices of a row to 8 pixels, which is the
+displacement gradient bound (see Tile slots). If any clamp changes a value
+of a column from 0 to ``WIDTH_CELLS``, ``STATUS.CLAMP`` is set. Columns
+above ``WIDTH_CELLS`` are not used, and whatever the blender writes for them
+is never read.
+
+The blended row ``r`` is written to the vertex SRAM at address
+``{r[1:0], c[5:0]}``, so the SRAM holds a ring of four rows.
+
+Row scheduling
+~~~~~~~~~~~~~~
+
+The blender fetches and writes rows 0, 1, 2 and so on up to the frame's last
+row, in order. It may write row ``k`` only when no pixel at or before the
+coordinate generator still needs row ``k - 4``, which holds once the
+coordinate generator works on grid row ``k - 3`` or later. The raster holds
+pixel ``(0, y)`` with ``y = 32 g`` until row ``g + 1`` has been written
+(the status bit *vertex rows not ready*), so that for ``g = 0`` rows 0
+and 1 are both in place before the first pixel of a frame.
+
+The order and length of the mesh bursts are free, as long as each burst
+stays inside one 512-byte mesh row and uses ``ARID = 0``.
+
+Coordinate generation
+---------------------
+
+For pixel ``(x, y)`` let ``c = x >> 5``, ``fx5 = x & 31``, ``r = y >> 5``
+and ``fy5 = y & 31``. For each of the four components, with ``v0 = a(c)``
+and ``v1 = a(c+1)`` from row ``r`` and ``v2``, ``v3`` the same columns of
+row ``r + 1``::
+
+    L0  = 32 * v0 + (v2 - v0) * fy5          units of 1/512 pixel
+    L1  = 32 * v1 + (v3 - v1) * fy5
+    d   = 32 * L0 + (L1 - L0) * fx5          units of 1/16384 pixel
+    d64 = (d + 128) >>> 8                    units of 1/64 pixel
+
+The inset window is a 384 x 384 square centred on the gaze point
+``(gx, gy)``. Its origin is ``(ox, oy) = (gx - 192, gy - 192)``, and a pixel
+is inside it when ``0 <= x - ox <= 383`` and ``0 <= y - oy <= 383``. The
+source coordinates, in 1/64 pixel of each layer's own image, are::
+
+    inset:      sx = 64 * (x - ox) + d64(inset dx)
+                sy = 64 * (y - oy) + d64(inset dy)
+    periphery:  sx = (64 * x + d64(periphery dx)) >>> 1
+                sy = (64 * y + d64(periphery dy)) >>> 1
+
+so the periphery, stored at half resolution, is sampled at half scale and
+upsampled. Each coordinate is then clamped to ``[0, 2046 * 64 + 63]``. Its
+integer part ``i = s >> 6`` (0 to 2,046) and its fraction ``f = s & 63`` go
+to the tile fetch and the filter.
+
+A pixel outside the inset window makes no inset lookup, reads no inset
+bank, and takes an inset colour of 0 and a weight of 0.
+
+Tiles, fills and banks
+----------------------
+
+Each layer's image is stored in memory as tiles of 8 x 8 pixels, each tile
+256 contiguous bytes. Pixel ``(i, j)`` of the layer (``i`` across) is the
+32-bit little-endian word at::
+
+    BASE + 256 * ((j >> 3) * PITCH + (i >> 3)) + 32 * (j & 7) + 4 * (i & 7)
+
+where ``BASE`` and ``PITCH`` (tiles per image row) are the layer's
+registers. Bits 31:30 of the word are ignored.
+
+A tile is named by its coordinate ``(tx, ty) = (i >> 3, j >> 3)``, 8 bits
+each, and its tag is the 16-bit ``{ty, tx}``. A fill reads one tile as one
+INCR burst of 16 beats of 16 bytes (``ARLEN = 15``). Beat ``k`` holds
+pixels 4(k & 1) to 4(k & 1) + 3 of tile row ``k >> 1``, the pixel with the
+lowest ``i`` in bits 31:0.
+
+Each layer's cache is four banks of 256 words of 128 bits. Bank
+``b = 2 * (row parity) + (word parity)``, where the row parity is ``j & 1``
+and the word parity is ``(i >> 2) & 1``. Beat ``k`` of the fill of slot
+``s`` is written to bank ``2 * ((k >> 1) & 1) + (k & 1)`` at address
+``{s[5:0], k[3:2]}``.
+
+Bilinear footprint
+~~~~~~~~~~~~~~~~~~
+
+A pixel with integer source position ``(i, j)`` reads the 2 x 2 footprint
+``p00 = (i, j)``, ``p01 = (i + 1, j)``, ``p10 = (i, j + 1)`` and
+``p11 = (i + 1, j + 1)``. Rows ``j`` and ``j + 1`` differ in parity, and so
+do the words ``i >> 2`` and ``(i + 1) >> 2`` when they differ, also across a
+tile edge. A footprint therefore reads each bank at most once: two banks
+when ``i & 3 != 3``, four when ``i & 3 == 3``. The footprint touches one,
+two or four tiles, and each of its four corners makes one tag lookup.
+
+Tag lookup and slots
+~~~~~~~~~~~~~~~~~~~~
+
+Each layer has 64 slots. A slot holds a tag, a valid bit, a filled bit and
+the bookkeeping that says whether a pixel in flight still refers to it.
+
+- Tag compare: the four lookups are compared with all 64 tags and with the
+  tags that the resolve stage writes in the same cycle. Two pixels in a row
+  that miss on one tile therefore make one fill and use one slot, and no two
+  valid tags are ever equal.
+- Resolve: the distinct missing tiles of a pixel each take a free slot, and a
+  fill is queued for each. If there are not enough free slots, the pixel
+  waits (tag stall) and looks up again.
+- A slot is in use from the cycle in which a compare hits or allocates it
+  until the last pixel that refers to it has left the bank read stage.
+  Pixels carry a sequence number, counted modulo 128 in cycles of
+  ``advance`` at the compare stage; a slot records the number of its latest
+  reference and is released when the pixel with that number leaves bank
+  read. The distance from compare to bank read (``D + 3`` cycles of
+  ``advance``, under 128) keeps the numbers of the pixels in flight
+  distinct.
+- A slot is free when it is not in use and has no fill in flight. Which
+  free slot a miss takes is not visible in the output.
+- A hit on a slot whose fill is still in flight does not stall. The pixel
+  waits only if it reaches bank read before that fill has written all 16
+  beats (status bit *fill pending*).
+- At frame start both tag arrays are invalidated.
+
+Bank write queues
+~~~~~~~~~~~~~~~~~
+
+Fill beats go to one write queue for each bank, at least two beats deep.
+Each queue writes its bank in any cycle in which the bank read stage does
+not read that bank, independently of the other three. ``axi_rready`` is
+held low only when the queue that an arriving beat goes to could overflow.
+A slot becomes filled when its 16th beat has been written. A stalled
+pipeline reads no bank, so a fill that the pipeline waits for always
+completes.
+
+Lookahead
+~~~~~~~~~
+
+Between resolve and the bank address stage every pixel passes a delay line
+of ``D = 64`` entries. It moves only with ``advance``, so the time from
+lookup to bank read is at least ``D`` cycles, which covers the latency of
+a fill at the reference memory model (see Performance).
+
+Tile slots and the gradient bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the clamps of the mesh blend, the displacement changes by at most
+8 pixels over 32 pixels along a line, so the inset source moves between
+0.75 and 1.25 pixels and up to 0.25 lines per output pixel, and the
+periphery source half as far. The at most ``D + 3 = 67`` pixels between
+compare and bank read span at most 85 source pixels across and 19 down,
+which is 12 tile columns by 4 tile rows, or 48 tiles. When the span wraps
+from the end of one line to the start of the next, the two pieces together
+cover at most 15 columns by 4 rows, 60 tiles. Both fit in 64 slots, so a
+lookup always finds a free slot once the fills of earlier pixels complete,
+and the pipeline cannot hang.
+
+Bilinear filter
+---------------
+
+Each colour channel is filtered alone. With the footprint values ``p00``,
+``p01``, ``p10``, ``p11`` (10 bits) and the fractions ``fx``, ``fy``::
+
+    top    = p00 * (64 - fx) + p01 * fx           16 bits
+    bottom = p10 * (64 - fx) + p11 * fx
+    v      = top * (64 - fy) + bottom * fy        22 bits
+    out    = (v + 2048) >> 12                     10 bits, round half up
+
+The horizontal pass keeps its full 16 bits; the only rounding is at the
+end of the vertical pass.
+
+Falloff
+-------
+
+With ``ex = x - gx`` and ``ey = y - gy`` (signed), the squared distance is
+``q = ex * ex + ey * ey`` (24 bits). With the shift ``S``
+(``FALLOFF_SHIFT``, 8 to 23; smaller values are taken as 8) and the table
+``T[0 .. N-1]`` of ``N`` entries (``N = 64``)::
+
+    seg  = q >> S
+    frac = (q >> (S - 8)) & 255
+    w    = T[N-1]                                                 if seg >= N - 1
+    w    = T[seg] + (((T[seg+1] - T[seg]) * frac + 128) >>> 8)    otherwise
+
+A table write stores ``min(value, 256)``, so ``w`` lies in 0 to 256. Outside
+the inset window ``w = 0``.
+
+Compositor
+----------
+
+For each channel, with inset value ``I`` and periphery value ``P``::
+
+    out = (I * w + P * (256 - w) + 128) >> 8
+
+The result is the 30-bit output pixel.
+
+Frames and parameters
+---------------------
+
+Frame parameters are written to shadow registers. Setting ``CTRL.COMMIT``
+arms a copy of the whole shadow set (falloff table included) to the active
+set. While ``CTRL.COMMIT`` is set, a write to any shadowed register is
+refused with ``apb_pslverr`` and changes nothing, so software must wait for
+the bit to clear before it writes the next set. Reads are always allowed.
+
+A frame starts when ``CTRL.RUN`` is set and either a commit is armed or a
+set has been committed before. At frame start the raster:
+
+1. waits until the previous frame's last pixel has left the output register,
+2. copies the shadow set to the active set if a commit is armed, and clears
+   ``CTRL.COMMIT``,
+3. invalidates both tag arrays and starts the mesh blender on row 0,
+4. holds pixel (0, 0) until vertex rows 0 and 1 are written.
+
+Every parameter that a pixel uses is therefore constant while that pixel is
+in flight. A frame, once started, always completes. Clearing ``CTRL.RUN``
+stops the block after the current frame, and ``STATUS.IDLE`` then rises.
+
+Output stream
+-------------
+
+The stream has 16 credits and no ready. The credit counter is 16 after
+reset. A pixel leaves (``pix_valid`` high for one cycle) only while a
+credit is held, and takes one. The consumer returns one credit a cycle at
+most on ``pix_credit``. A credit returned in the cycle in which a pixel
+leaves is counted, so the count stays exact. ``pix_sof`` marks pixel (0, 0)
+of each frame and ``pix_eol`` the last pixel of each line. ``pix_valid``,
+``pix_sof`` and ``pix_eol`` are driven in every cycle; ``pix_data`` holds
+its last value while ``pix_valid`` is low.
+
+AXI read port
+-------------
+
+The block is an AXI4 read master with fixed ``ARSIZE`` (16 bytes) and
+``ARBURST`` (INCR), which are tie-offs at the chip level. IDs:
+
+====  =====================  ==========
+ID    source                 ARLEN
+====  =====================  ==========
+0     mesh blender           0 to 31
+1     inset tile fill        15
+2     periphery tile fill    15
+====  =====================  ==========
+
+Beats of one ID return in order; beats of different IDs may interleave
+beat by beat. A beat with ``RRESP`` other than OKAY sets
+``STATUS.AXI_ERROR``, and its data is used as delivered. The block never
+issues a burst that crosses a 4 KB boundary.
+
+Clocks and resets
+-----------------
+
+=========  ===========================  =========  =====================
+clock      function mode                shift      domain
+=========  ===========================  =========  =====================
+``clk``    888.8 ps                     10 ns      everything but APB
+``pclk``   5 ns, asynchronous to clk    10 ns      APB bridge
+=========  ===========================  =========  =====================
+
+Both resets are active low and asynchronous at the ports. Each enters its
+domain through a two-flop reset synchronizer; inside, every flop has a
+synchronous reset or none. Each domain's reset is ORed into every clock
+gate enable of that domain, so gated flops see the reset too.
+
+Core reset alone (``rst_n``)
+  Clears the whole core. ``rst_n`` is also the reset of the AXI port and of
+  the pixel link, as ARESETn is for an AXI interface, so the fabric drops
+  every burst in flight and the consumer clears its credit state with it.
+  While the core is in reset, ``axi_arvalid``, ``axi_rready`` and
+  ``pix_valid`` are low, the credit counter is 16 on release, and an APB
+  transfer completes at once with ``apb_pslverr`` (reads return 0). Shadow
+  and active parameters return to their reset values.
+
+APB reset alone (``presetn``)
+  Clears the APB bridge. A transfer whose request has reached the core
+  either takes effect whole or not at all; its response is lost. The
+  address and write data that the bridge holds for the core have no reset,
+  so they stay stable until the core has finished with them. After the
+  reset the bridge starts no new request until the core has dropped its
+  acknowledge. The core's parameters are not changed.
+
+Minimum lengths
+  ``rst_n`` must stay low for at least 64 cycles of ``clk`` with both clocks
+  running. That covers the synchronizer (2), the clock gate's latch (1),
+  and the time for the APB side to see the core reset (up to 3 ``pclk``
+  cycles, 15 ns) and withdraw its request. ``presetn`` must stay low for at
+  least 8 cycles of ``pclk``.
+
+After either reset ends, a transfer in its first cycle is accepted
+normally.
+
+Scan
+----
+
+Scan is full scan with eight chains on ``clk`` and one on ``pclk``
+(``scan_in[8]`` to ``scan_out[8]``), shifted by ``scan_en`` at 100 MHz.
+``scan_en`` drives the test enable of every clock gate. The SRAMs are not
+read or written while ``scan_en`` is high. The chains are inserted after
+the floorplan, so in the RTL ``scan_out`` is tied low.
+
+Pipeline
+--------
+
+==========================  ========  ================================================
+stage                       cycles    work
+==========================  ========  ================================================
+raster                      1         x, y, flags, frame start, ``advance``
+coordinate generation       3         vertex reads, ``L0``/``L1``, ``d``, clamp
+tag compare                 1         4 x 64 compares per layer; falloff ``q``
+resolve                     1         slot allocation, fill queue; falloff table
+lookahead                   64        delay line
+bank address                1         bank addresses and enables
+bank read and select        1         SRAM read, capture, footprint select
+horizontal pass             1
+vertical pass and round     1
+falloff blend               2         compositor
+output                      1         credit counter, stream registers
+==========================  ========  ================================================
+
+``advance`` is the NOR of five registered status bits: credits exhausted,
+inset tag stall, periphery tag stall, fill pending at bank read, and vertex
+rows not ready. It reaches every pipeline register and every SRAM read
+enable in the next cycle, with no timing exception.
+
+Reference frame and memory model
+--------------------------------
+
+The sustained rate is measured on this frame:
+
+===========================  ===============================================
+item                         value
+===========================  ===============================================
+output frame                 1,920 x 1,080 (``WIDTH_CELLS`` 60)
+gaze point                   (960, 200)
+pupil fractions              ``px`` = 96, ``py`` = 160
+falloff                      ``S`` = 9, the table of ``tests/cases``
+inset image                  base 0x2000_0000, pitch 64 tiles
+periphery image              base 0x4000_0000, pitch 128 tiles
+meshes                       base 0x1000_0000 + 0x8000 m, smooth, with
+                             displacements up to 16 pixels
+pixel data                   ``hash(a)`` of the word's byte address ``a``
+first-beat latency           40 cycles plus a random 0 to 15
+window                       output pixels 15,360 to 31,743 (16,384 pixels,
+                             from line 8, crossing the inset)
+===========================  ===============================================
+
+The pixel hash, in 32-bit unsigned arithmetic, is::
+
+    h = a * 0x9E3779B1
+    h = h ^ (h >> 15)
+    h = h * 0x85EBCA77
+    h = h ^ (h >> 13)
+
+The memory model accepts a burst whenever fewer than 16 are outstanding.
+A burst accepted in cycle ``t`` is ready at ``t + L + j`` with ``j``
+uniform in 0 to 15. Bursts return in order of acceptance, one beat a cycle
+while ``axi_rready`` is high, and no burst starts before it is ready. The
+consumer returns each credit 4 cycles after the pixel. ``window_cycles`` is
+the number of cycles from the output of pixel 15,360 to that of pixel
+31,743, both included, and must not exceed 27,306 (0.6 pixels a cycle).
