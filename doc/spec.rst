@@ -145,9 +145,11 @@ source coordinates, in 1/64 pixel of each layer's own image, are::
                 sy = (64 * y + d64(periphery dy)) >>> 1
 
 so the periphery, stored at half resolution, is sampled at half scale and
-upsampled. Each coordinate is then clamped to ``[0, 2046 * 64 + 63]``. Its
-integer part ``i = s >> 6`` (0 to 2,046) and its fraction ``f = s & 63`` go
-to the tile fetch and the filter.
+upsampled. Each coordinate is then clamped at 0 from below. No upper clamp
+is needed: the largest value that legal parameters give is 25,536 for the
+inset (383 pixels plus 16 of displacement) and 64,992 for the periphery
+(half of 2,015 pixels plus 16). Its integer part ``i = s >> 6`` (at most
+1,015) and its fraction ``f = s & 63`` go to the tile fetch and the filter.
 
 A pixel outside the inset window makes no inset lookup, reads no inset
 bank, and takes an inset colour of 0 and a weight of 0.
@@ -162,7 +164,8 @@ Each layer's image is stored in memory as tiles of 8 x 8 pixels, each tile
     BASE + 256 * ((j >> 3) * PITCH + (i >> 3)) + 32 * (j & 7) + 4 * (i & 7)
 
 where ``BASE`` and ``PITCH`` (tiles per image row) are the layer's
-registers. Bits 31:30 of the word are ignored.
+registers, and the sum wraps at 2\ :sup:`32`. Bits 31:30 of the word are
+ignored.
 
 A tile is named by its coordinate ``(tx, ty) = (i >> 3, j >> 3)``, 8 bits
 each, and its tag is the 16-bit ``{ty, tx}``. A fill reads one tile as one
@@ -209,7 +212,12 @@ the bookkeeping that says whether a pixel in flight still refers to it.
   ``advance``, under 128) keeps the numbers of the pixels in flight
   distinct.
 - A slot is free when it is not in use and has no fill in flight. Which
-  free slot a miss takes is not visible in the output.
+  free slot a miss takes is not visible in the output, but it matters for
+  the rate: a miss takes the free slot that was released longest ago (or a
+  close approximation, such as the next free slot after a rotating
+  pointer), so that inset tiles that the next line needs stay cached. Taking
+  the lowest free index instead costs about 5,500 cycles of the reference
+  window, because it evicts the tiles that were just released.
 - A hit on a slot whose fill is still in flight does not stall. The pixel
   waits only if it reaches bank read before that fill has written all 16
   beats (status bit *fill pending*).
@@ -218,7 +226,7 @@ the bookkeeping that says whether a pixel in flight still refers to it.
 Bank write queues
 ~~~~~~~~~~~~~~~~~
 
-Fill beats go to one write queue for each bank, at least two beats deep.
+Fill beats go to one write queue for each bank, four beats deep.
 Each queue writes its bank in any cycle in which the bank read stage does
 not read that bank, independently of the other three. ``axi_rready`` is
 held low only when the queue that an arriving beat goes to could overflow.
@@ -231,8 +239,10 @@ Lookahead
 
 Between resolve and the bank address stage every pixel passes a delay line
 of ``D = 64`` entries. It moves only with ``advance``, so the time from
-lookup to bank read is at least ``D`` cycles, which covers the latency of
-a fill at the reference memory model (see Performance).
+lookup to bank read is at least ``D`` cycles. That covers an unloaded fill
+at the reference latency (about 60 cycles from the lookup to the last beat
+written). Under load a fill can take longer, and the pixel then waits at
+bank read (see Performance).
 
 Tile slots and the gradient bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,7 +277,8 @@ Falloff
 
 With ``ex = x - gx`` and ``ey = y - gy`` (signed), the squared distance is
 ``q = ex * ex + ey * ey`` (24 bits). With the shift ``S``
-(``FALLOFF_SHIFT``, 8 to 23; smaller values are taken as 8) and the table
+(``FALLOFF_SHIFT``; values below 8 are taken as 8, and values above 23
+follow the same formula, which then gives ``seg = 0``) and the table
 ``T[0 .. N-1]`` of ``N`` entries (``N = 64``)::
 
     seg  = q >> S
@@ -275,7 +286,7 @@ With ``ex = x - gx`` and ``ey = y - gy`` (signed), the squared distance is
     w    = T[N-1]                                                 if seg >= N - 1
     w    = T[seg] + (((T[seg+1] - T[seg]) * frac + 128) >>> 8)    otherwise
 
-A table write stores ``min(value, 256)``, so ``w`` lies in 0 to 256. Outside
+A table write stores ``min(wdata[8:0], 256)``, so ``w`` lies in 0 to 256. Outside
 the inset window ``w = 0``.
 
 Compositor
@@ -451,3 +462,36 @@ while ``axi_rready`` is high, and no burst starts before it is ready. The
 consumer returns each credit 4 cycles after the pixel. ``window_cycles`` is
 the number of cycles from the output of pixel 15,360 to that of pixel
 31,743, both included, and must not exceed 27,306 (0.6 pixels a cycle).
+
+Performance
+-----------
+
+The cycle-level model (``model/perf.py``) runs the reference frame through
+the window with the memory model above. With ``D = 64``, four-beat bank
+queues and oldest-freed slot reuse it predicts, on the worst of three
+seeds:
+
+============================  ==============  ==================
+first-beat latency ``L``      window_cycles   pixels per cycle
+============================  ==============  ==================
+40                            23,236          0.705
+60                            25,525          0.642
+80                            28,340          0.578
+============================  ==============  ==================
+
+At ``L = 40`` this is 10% inside the limit of 27,306 (the margin target is
+24,824). At ``L = 80`` the rate falls below 0.6. The R channel then sets the
+rate: it is busy 93% of the window at ``L = 40``. The window is heavier
+than the frame's average because it always holds one band of two lines in
+which the periphery footprint straddles a tile row, so the periphery needs
+1.25 beats a pixel there against 1.125 over a frame; the window needs 71
+inset fills and 1,276 periphery fills, 1.32 beats a pixel in all.
+
+Two choices were set from the model:
+
+- Write queues of two beats hold R off whenever a periphery bank is read
+  ten cycles in a row, and give 25,656 cycles whatever ``D``. Three beats
+  give 23,316 and four 23,236, so the queues are four deep.
+- A larger ``D`` would help at higher latency (``D = 72`` reaches the
+  margin at ``L = 60``), but ``D + 3`` pixels already need up to 60 of the
+  64 slots where a line wraps (see Tile slots), so ``D`` stays at 64.
