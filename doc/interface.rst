@@ -96,7 +96,10 @@ any access while the core is in reset           ``apb_pslverr`` at once; reads r
 write of ``FRAME_COUNT``                        ``apb_pslverr``; nothing changes
 ==============================================  ======================================
 
-An APB transfer takes at least the round trip through the two clock
+The core's reset state reaches the APB side through a two-flop
+synchronizer, so "while the core is in reset" is as seen from ``pclk``: a
+transfer that starts within two ``pclk`` cycles of a change of ``rst_n`` may
+see either state. An APB transfer takes at least the round trip through the two clock
 domains, about four ``pclk`` cycles; ``apb_pready`` is low until then.
 
 Requests that meet
@@ -109,6 +112,8 @@ APB write of a shadowed register in the cycle of the  the write is refused when 
 frame-start copy                                      as it reached the core; otherwise it lands in the
                                                       shadow set and waits for the next commit
 APB write of ``COMMIT`` while a frame runs            the copy waits for the next frame start
+APB write of ``COMMIT`` in the cycle of the copy      the copy takes place and ``COMMIT`` is armed again,
+                                                      so the next frame copies the same shadow set
 fill beat and pixel read on one bank                  the read goes first; the beat waits in its queue
 two lookups miss on one tile, in one pixel or in two  one fill, one slot
 pixels in a row
