@@ -1,0 +1,91 @@
+{
+  "top": "wrp",
+  "files": [
+    "rtl/wrp_pkg.sv",
+    "rtl/wrp.sv",
+    "rtl/wrp_apb_bridge.sv",
+    "rtl/wrp_axi_rd.sv",
+    "rtl/wrp_bank_queue.sv",
+    "rtl/wrp_bank_read.sv",
+    "rtl/wrp_bilinear.sv",
+    "rtl/wrp_clock_gate.sv",
+    "rtl/wrp_composite.sv",
+    "rtl/wrp_coord_gen.sv",
+    "rtl/wrp_falloff.sv",
+    "rtl/wrp_lookahead.sv",
+    "rtl/wrp_mesh_blend.sv",
+    "rtl/wrp_pix_out.sv",
+    "rtl/wrp_raster.sv",
+    "rtl/wrp_regs.sv",
+    "rtl/wrp_reset_sync.sv",
+    "rtl/wrp_sram_256x128.sv",
+    "rtl/wrp_sram_256x64.sv",
+    "rtl/wrp_sync.sv",
+    "rtl/wrp_tile_fetch.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "wrp_tb",
+    "files": [
+      "tb/wrp_tb_pkg.sv",
+      "tb/wrp_tb_apb_master.sv",
+      "tb/wrp_tb_axi_memory.sv",
+      "tb/wrp_tb_consumer.sv",
+      "tb/wrp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +case=reference"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/wrp_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/wrp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "window_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
