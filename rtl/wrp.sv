@@ -479,8 +479,8 @@ module wrp
   flags_t     resolve_flags;
   lookahead_t lookahead_in;
   lookahead_t lookahead_out;
-  logic [8:0] late_weight [4];
-  flags_t     late_flags [4];
+  logic [8:0] late_weight [5];
+  flags_t     late_flags [5];
   pixel_t     composite_pixel;
 
   assign coord_flags = '{valid: coord_pixel.valid, sof: coord_pixel.sof, eol: coord_pixel.eol, eof: coord_pixel.eof};
@@ -519,17 +519,17 @@ module wrp
   assign inset_tail = lookahead_out.inset;
   assign periph_tail = lookahead_out.periph;
 
-  // weight and flags by 4 to the compositor input
+  // weight and flags by 5 to the compositor input
   always_ff @(posedge side_clk) begin
     if (rst) begin
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 5; i++) begin
         late_weight[i] <= 9'd0;
         late_flags[i] <= '0;
       end
     end else begin
       late_weight[0] <= lookahead_out.weight;
       late_flags[0] <= lookahead_out.flags;
-      for (int i = 1; i < 4; i++) begin
+      for (int i = 1; i < 5; i++) begin
         late_weight[i] <= late_weight[i - 1];
         late_flags[i] <= late_flags[i - 1];
       end
@@ -538,10 +538,10 @@ module wrp
 
   always_comb begin
     composite_pixel = '0;
-    composite_pixel.valid = late_flags[3].valid;
-    composite_pixel.sof = late_flags[3].sof;
-    composite_pixel.eol = late_flags[3].eol;
-    composite_pixel.eof = late_flags[3].eof;
+    composite_pixel.valid = late_flags[4].valid;
+    composite_pixel.sof = late_flags[4].sof;
+    composite_pixel.eol = late_flags[4].eol;
+    composite_pixel.eof = late_flags[4].eof;
   end
 
   // bank read and filter, one per layer
@@ -620,7 +620,7 @@ module wrp
     .inset_rgb    (inset_rgb),
     .periph_valid (periph_rgb_valid),
     .periph_rgb   (periph_rgb),
-    .weight       (late_weight[3]),
+    .weight       (late_weight[4]),
     .pixel        (composite_pixel),
     .valid        (out_valid),
     .sof          (out_sof),

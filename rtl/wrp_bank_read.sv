@@ -314,12 +314,30 @@ module wrp_bank_read
     end
   end
 
-  assign footprint.valid = b_valid;
-  assign footprint.p00 = pixel[0];
-  assign footprint.p01 = pixel[1];
-  assign footprint.p10 = pixel[2];
-  assign footprint.p11 = pixel[3];
-  assign footprint.fx = b_fx;
-  assign footprint.fy = b_fy;
+  // ---------------------------------------------------------------------
+  // Footprint register
+
+  // The macro's clock-to-output and the select use most of the cycle, so the
+  // footprint is registered here and the filter starts from flops.
+  footprint_t selected;
+
+  always_ff @(posedge advance_clk) begin
+    if (rst) begin
+      selected.valid <= 1'b0;
+    end else begin
+      selected.valid <= b_valid;
+    end
+  end
+
+  always_ff @(posedge advance_clk) begin
+    selected.p00 <= pixel[0];
+    selected.p01 <= pixel[1];
+    selected.p10 <= pixel[2];
+    selected.p11 <= pixel[3];
+    selected.fx <= b_fx;
+    selected.fy <= b_fy;
+  end
+
+  assign footprint = selected;
 
 endmodule
