@@ -63,7 +63,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=reference"
+      "+test=workload +case=reference",
+      "+test=random +case=random1 +seed=11 +latency=24 +jitter=63 +interleave=1 +arready_stall=10",
+      "+test=random +case=random2 +seed=12 +latency=56 +jitter=40 +interleave=1",
+      "+test=stall +case=random2 +seed=13 +credit_mode=mixed +credit_max=24 +long_every=400 +long_delay=300",
+      "+test=latency80 +case=backtoback +seed=14 +latency=80 +jitter=15 +error_every=29 +mesh_delay=150 +interleave=1",
+      "+test=backtoback +case=backtoback +seed=15 +refuse_check=1",
+      "+test=gradient +case=gradient +seed=16 +clamp_from=1",
+      "+test=core_reset +case=small +seed=3",
+      "+test=apb_reset +case=small +seed=4",
+      "+test=both_reset +case=small +seed=5",
+      "+test=reset_sweep +case=small +seed=6",
+      "+test=reference80 +case=reference +seed=17 +latency=80"
     ],
     "timescale": "1ns/1ps"
   },

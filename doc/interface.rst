@@ -81,6 +81,9 @@ address     register            access  fields
 ==========  ==================  ======  =====================================================
 
 All fields not listed read 0 and ignore writes. Every register resets to 0.
+``STATUS.IDLE`` is a status, not a stored bit: it reads 0 while the core is
+in reset and 1 from the first cycle after the reset in which the block has
+nothing in flight.
 
 Responses
 ~~~~~~~~~

@@ -390,8 +390,12 @@ Minimum lengths
   cycles, 15 ns) and withdraw its request. ``presetn`` must stay low for at
   least 8 cycles of ``pclk``.
 
-After either reset ends, a transfer in its first cycle is accepted
-normally.
+After ``presetn`` ends, an APB transfer in its first cycle is accepted
+normally. After ``rst_n`` ends, the AXI port and the pixel link accept a
+transfer in the first cycle. The APB side learns that the core reset has
+ended through a two-flop synchronizer, so an APB transfer that starts
+within two ``pclk`` cycles of the end of ``rst_n`` may still be refused
+with ``apb_pslverr``, and software repeats it.
 
 Scan
 ----

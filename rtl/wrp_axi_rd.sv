@@ -254,9 +254,20 @@ module wrp_axi_rd (
   assign idle = ~axi_arvalid & ~port_valid & ~head_valid;
 
 `ifndef SYNTHESIS
+  // checks start after the first reset, since a random start state can break them
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The promise above must hold the queue within its depth.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_on) begin
       assert (!(port_valid && !pop && count == 2'(QUEUE_DEPTH)))
         else $error("wrp_axi_rd: skid queue overflow");
     end

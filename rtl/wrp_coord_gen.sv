@@ -276,6 +276,17 @@ module wrp_coord_gen
   end
 
 `ifndef SYNTHESIS
+  // checks start after the first reset, since a random start state can break them
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Every vertex word must be written in this frame, as part of a row that
   // is complete, before the pipeline reads it.
   bit          written [256];
@@ -291,7 +302,7 @@ module wrp_coord_gen
         written[ram_addr] <= 1'b1;
         written_row[ram_addr] <= rows_written;
       end
-      if (pipeline_read) begin
+      if (pipeline_read && checks_on) begin
         assert (written[vertex_addr] && written_row[vertex_addr] < rows_written)
           else $error("wrp_coord_gen: vertex word %0h read before it was written", vertex_addr);
       end

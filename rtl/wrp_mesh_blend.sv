@@ -472,8 +472,19 @@ module wrp_mesh_blend (
   assign idle = ~fetch_active & ~req_valid & (credits == 3'd0) & weights_done & ~s1_valid & ~s2_valid & ~s3_valid & ~write_valid;
 
 `ifndef SYNTHESIS
+  // checks start after the first reset, since a random start state can break them
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       assert (!(frame_begin && !idle))
         else $error("wrp_mesh_blend: frame start while the blender is busy");
       assert (!(write_load && rows_written >= 7'd4 && rows_written > 7'(raster_row) + 7'd3))

@@ -275,8 +275,9 @@ def random_case(name, seed, kinds, ignored_bits):
 def back_to_back_case():
     rng = random.Random(3)
     mesh_space = MeshSpace()
-    # width field 0 in the third frame and height field 0 in the fourth are taken as 1
-    sizes = ((2, 12), (4, 9), (0, 7), (3, 0))
+    # width field 0 in the third frame and height field 0 in the fourth are taken as 1;
+    # the fifth frame is tall enough for the vertex ring of four rows to wrap twice
+    sizes = ((2, 12), (4, 9), (0, 7), (3, 0), (2, 200))
     frames = []
     for n, (cells, height) in enumerate(sizes):
         rows = ((max(height, 1) - 1) >> 5) + 2
