@@ -52,7 +52,9 @@ pupil fraction      unsigned 0.8                                 1/256
 source coordinate   unsigned, 6 fraction bits                    1/64 pixel
 filter fraction     unsigned 6 bits                              1/64
 falloff weight      unsigned 9 bits, 0 to 256                    1/256
-pixel               RGB10: red [29:20], green [19:10], blue [9:0]
+pixel               RGB10                                        red [29:20],
+                                                                 green [19:10],
+                                                                 blue [9:0]
 ==================  ===========================================  ==============
 
 In the formulas below ``>>>`` is an arithmetic shift right (floor

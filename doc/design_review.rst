@@ -1,0 +1,89 @@
+Inishmore-WRP design review
+===========================
+
+The plan was reviewed against the requirements before the RTL was written,
+by readings that had only the requirements and the plan. Each row gives the
+failing case, its severity, the fix, and the test or run that covers it.
+Runs are named by their ``+test`` plusarg in ``design.json``; unit benches
+are in ``tests/unit``.
+
+First review of the plan
+------------------------
+
+====  ==========================================  ========  ===============================================  ===============================================
+id    failing case                                severity  fix                                              covered by
+====  ==========================================  ========  ===============================================  ===============================================
+R1    Pixel P sits in the output register while   serious   ``pix_valid``, ``pix_sof`` and ``pix_eol`` load  ``stall``, ``latency80``, ``reference80``: the
+      ``advance`` is low for ten cycles; with no            in every cycle with ``advance`` and the last     consumer counts pixels per line and frame and
+      ready, the consumer takes P eleven times.             stage's valid; only ``pix_data`` holds.          fails on more than 16 pixels outstanding
+R2    Two pixels in a row miss tile T; the        serious   Compare also matches the tiles that resolve is   ``workload`` (fails when the fills exceed the
+      second one allocates a second slot, and a             taking; a slot is in use from the cycle a        model's 71 inset and 1,276 periphery by 10%),
+      slot hit in compare can be taken by a miss            compare hits it.                                 ``random``; unit bench ``tile_fetch_tb``
+      in the same cycle.                                                                                     asserts no two valid tags are equal
+R3    An in-order beat buffer writes two beats    serious   One write queue per bank, drained on its own.    ``workload`` (window figure)
+      per 16 pixels at full rate, so fills                  The performance model then showed that two
+      finish only during stalls.                            beats still hold R off (25,656 cycles), so the
+                                                            queues are four deep (23,236).
+R4    The kit's SRAM models OR each write into    serious   Own models in ``macros/`` that overwrite and     every run; the 64 x 200 frame of
+      the old word, so a reused slot or a                   leave the output unknown without a read.         ``backtoback`` wraps the vertex ring twice,
+      rewritten vertex row reads garbage.                                                                    and every frame reuses slots
+R5    The coordinate generator reads rows 0 and   serious   A fifth status bit, vertex rows not ready,       ``latency80`` (mesh beats delayed 150 cycles);
+      1 two cycles after frame start, before the            holds the raster until the rows it will read     an RTL assertion in the coordinate generator
+      blender could write them.                             are written.                                     fails on a read before the write
+R6    Frame N+1's commit changes parameters and   serious   The raster drains the pipeline before the copy   ``random`` and ``backtoback``: frames with
+      tags under frame N's last pixels.                     and invalidates both tag arrays.                 different parameters and images, pixel by pixel
+R7    A frame start between two APB writes        serious   A commit bit arms the copy at the next frame      ``backtoback`` with ``+refuse_check=1``
+      commits a mixed parameter set.                        start and clears itself.
+R8    Gated flops never see a synchronous         serious   Each domain's reset is ORed into every gate      ``core_reset``, ``both_reset``,
+      reset, so tag valid bits stay unknown or              enable of the domain; the minimum reset length   ``reset_sweep``; gate-level runs from random
+      stale.                                                counts the gate's latch cycle.                   starts in the sign-off run
+R9    A core reset loses the count of bursts in   serious   ``rst_n`` is also the reset of the AXI port and  ``core_reset``, ``both_reset``: the fabric
+      flight and of credits held by the                     the pixel link, so fabric and consumer reset     and consumer models drop their state with it
+      consumer.                                             with it.
+R10   At ``D = 48`` an unloaded fill is longer    serious   ``D = 64``, set from the performance model       ``workload`` (23,436 cycles against 27,306),
+      than the lookahead, and every miss stalls.            together with the queue depth.                   ``reference80`` (latency 80)
+R11   A legal mesh steps the source by 8 pixels   serious   The blender clamps each displacement to 16       ``gradient``: one frame exactly on the bound,
+      per pixel; all 64 slots fill and the                  pixels and each step between vertices to 8,      one far beyond it, with a watchdog and the
+      block hangs.                                          which bounds the tiles in flight to 60.          ``CLAMP`` bit checked
+R12   An APB access during a core reset is never  minor     The core's reset state is synchronized into      ``core_reset``, ``reset_sweep``
+      acknowledged and hangs the bus.                       ``pclk``; the transfer ends at once with
+                                                            ``apb_pslverr``.
+R13   The outline is set from the netlist         minor     The outline is derived with the scan flops in.   the floorplan check in CI
+      without scan flops, so the placed design
+      sits near 57%.
+R14   Five hold buffers on each SRAM input would  minor     No change; the channels keep room for them.      hold at FF in the full sign-off run (not run
+      cost 135 ps on the ``advance`` path.                                                                   yet)
+====  ==========================================  ========  ===============================================  ===============================================
+
+Second review of the plan
+-------------------------
+
+====  ==========================================  ========  ===============================================  ===============================================
+id    failing case                                severity  fix                                              covered by
+====  ==========================================  ========  ===============================================  ===============================================
+S1    Freeing a slot when bank read passes the    serious   Pixels carry a sequence number modulo 128 from   unit bench ``tile_fetch_tb`` (a directed mode
+      lookahead position of its last reference:             compare; a slot is released only when the        hits a slot in the cycle of its release, and an
+      that position repeats every ``D`` cycles,             pixel with its latest number leaves bank         assertion fails on a slot allocated while a
+      but compare to bank read spans ``D + 3``,             address.                                         pixel in flight refers to it); ``workload``
+      so a slot is freed while a pixel still
+      needs it.
+S2    Software writes set A and commits, then     serious   While ``COMMIT`` is set, writes to shadowed      ``backtoback`` with ``+refuse_check=1``, and
+      starts set B; a frame start between two of            registers are refused with ``apb_pslverr`` and   the register tests at the start of every run
+      B's writes commits A mixed with half of B.            change nothing.
+====  ==========================================  ========  ===============================================  ===============================================
+
+Found while building
+--------------------
+
+====  ==========================================  ========  ===============================================  ===============================================
+id    failing case                                severity  fix                                              covered by
+====  ==========================================  ========  ===============================================  ===============================================
+B1    Taking the lowest free slot evicts the      serious   A miss takes the next free slot after a          ``workload`` fill count
+      inset tiles that the next line needs:                 rotating pointer, close to oldest-freed.
+      444 inset fills in the window instead of
+      71, about 5,500 cycles lost.
+B2    The footprint select fed the horizontal     serious   The selected footprint is registered; the        placement timing in ``runs/``
+      filter pass in the same cycle as the                  weight and flags are delayed one stage more.
+      macro's clock-to-output, about 450 ps
+      before the multiply.
+====  ==========================================  ========  ===============================================  ===============================================
