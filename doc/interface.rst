@@ -76,7 +76,7 @@ address     register            access  fields
 0x034       ``INSET_PITCH``     shadow  [8:0] tiles per image row
 0x038       ``PERIPH_BASE``     shadow  [31:8] address of the periphery image
 0x03C       ``PERIPH_PITCH``    shadow  [8:0] tiles per image row
-0x200+4i    ``FALLOFF[i]``      shadow  [8:0] table entry ``i``, 0 <= i < 64; a write stores
+0x200+4i    ``FALLOFF[i]``      shadow  [8:0] table entry ``i``, 0 <= i < 32; a write stores
                                         ``min(wdata[8:0], 256)``
 ==========  ==================  ======  =====================================================
 

@@ -277,11 +277,17 @@ end of the vertical pass.
 Falloff
 -------
 
+The table depth moves the size of the block more than any other parameter.
+The plan accepts 32 to 128 entries; the block uses 32, the depth that brings
+the first synthesis nearest the planned 50,000 cells (see Size). With
+``S = 10`` a 32-entry table spans a radius of 181 pixels in steps of 1,024
+in ``q``, which covers the 192-pixel inset window.
+
 With ``ex = x - gx`` and ``ey = y - gy`` (signed), the squared distance is
 ``q = ex * ex + ey * ey`` (24 bits). With the shift ``S``
 (``FALLOFF_SHIFT``; values below 8 are taken as 8, and values above 23
 follow the same formula, which then gives ``seg = 0``) and the table
-``T[0 .. N-1]`` of ``N`` entries (``N = 64``)::
+``T[0 .. N-1]`` of ``N`` entries (``N = 32``)::
 
     seg  = q >> S
     frac = (q >> (S - 8)) & 255
@@ -443,7 +449,7 @@ item                         value
 output frame                 1,920 x 1,080 (``WIDTH_CELLS`` 60)
 gaze point                   (960, 200)
 pupil fractions              ``px`` = 96, ``py`` = 160
-falloff                      ``S`` = 9, the table of ``tests/cases``
+falloff                      ``S`` = 10, the 32-entry table of ``tests/cases``
 inset image                  base 0x2000_0000, pitch 64 tiles
 periphery image              base 0x4000_0000, pitch 128 tiles
 meshes                       base 0x1000_0000 + 0x8000 m, smooth, with

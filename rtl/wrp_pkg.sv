@@ -3,7 +3,7 @@ package wrp_pkg;
 
   // lookahead distance and falloff table depth
   localparam int LOOKAHEAD_DEPTH = 64;
-  localparam int FALLOFF_DEPTH = 64;
+  localparam int FALLOFF_DEPTH = 32;
 
   // raster position of one pixel
   typedef struct packed {

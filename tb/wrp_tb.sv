@@ -15,9 +15,18 @@ module wrp_tb;
   localparam int APB_RESET_CYCLES = 8;
   localparam int WINDOW_LIMIT = 27306;
 
-  // fills of the reference window in the performance model, with 10% allowance
+  // falloff table entries
+  localparam int FALLOFF_ENTRIES = 32;
+  localparam logic [11:0] FALLOFF_SPAN = 12'(4 * FALLOFF_ENTRIES);
+  localparam logic [11:0] FALLOFF_LAST = 12'(4 * (FALLOFF_ENTRIES - 1));
+
+  // Fills and cycles of the reference window in the performance model. The
+  // block may take 2% more fills and 3% more cycles than the model; more
+  // points to a lost hit or a slot held too long.
   localparam int WINDOW_INSET_FILLS = 71;
   localparam int WINDOW_PERIPH_FILLS = 1276;
+  localparam int MODEL_WINDOW_40 = 23236;
+  localparam int MODEL_WINDOW_80 = 28340;
 
   // clocks and resets
   logic clk;
@@ -223,7 +232,7 @@ module wrp_tb;
   function automatic logic [31:0] register_mask(logic [11:0] address);
     logic [11:0] word;
     word = {address[11:2], 2'b00};
-    if (word >= REG_FALLOFF && word < REG_FALLOFF + 12'h100)
+    if (word >= REG_FALLOFF && word < REG_FALLOFF + FALLOFF_SPAN)
       return 32'h0000_01FF;
     case (word)
       REG_CTRL: return 32'h0000_0003;
@@ -243,7 +252,7 @@ module wrp_tb;
   function automatic bit is_listed(logic [11:0] address);
     logic [11:0] word;
     word = {address[11:2], 2'b00};
-    if (word >= REG_FALLOFF && word < REG_FALLOFF + 12'h100)
+    if (word >= REG_FALLOFF && word < REG_FALLOFF + FALLOFF_SPAN)
       return 1'b1;
     return word <= REG_FRAME_COUNT || (word >= REG_FRAME_SIZE && word <= REG_PERIPH_PITCH);
   endfunction
@@ -258,7 +267,7 @@ module wrp_tb;
   function automatic logic [31:0] stored_value(logic [11:0] address, logic [31:0] data);
     logic [11:0] word;
     word = {address[11:2], 2'b00};
-    if (word >= REG_FALLOFF && word < REG_FALLOFF + 12'h100)
+    if (word >= REG_FALLOFF && word < REG_FALLOFF + FALLOFF_SPAN)
       return (data[8:0] > 9'd256) ? 32'd256 : {23'd0, data[8:0]};
     return data & register_mask(word);
   endfunction
@@ -405,7 +414,7 @@ module wrp_tb;
 
     shadowed = '{REG_FRAME_SIZE, REG_GAZE, REG_PUPIL, REG_FALLOFF_SHIFT, 12'h020, 12'h024, 12'h028, 12'h02C,
                  REG_INSET_BASE, REG_INSET_PITCH, REG_PERIPH_BASE, REG_PERIPH_PITCH};
-    unlisted = '{12'h00C, 12'h040, 12'h07C, 12'h100, 12'h1FC, 12'h300, 12'h400, 12'h800, 12'hFFC};
+    unlisted = '{12'h00C, 12'h040, 12'h07C, 12'h100, 12'h1FC, 12'h200 + FALLOFF_SPAN, 12'h400, 12'h800, 12'hFFC};
 
     // reset values
     read_expect("reset value", REG_CTRL, '0, '1);
@@ -413,8 +422,8 @@ module wrp_tb;
     read_expect("reset value", REG_FRAME_COUNT, '0, '1);
     foreach (shadowed[i])
       read_expect("reset value", shadowed[i], '0, '1);
-    read_expect("reset value", REG_FALLOFF, '0, '1);
-    read_expect("reset value", REG_FALLOFF + 12'h0FC, '0, '1);
+    for (int i = 0; i < FALLOFF_ENTRIES; i++)
+      read_expect("reset value", REG_FALLOFF + 12'(4 * i), '0, '1);
 
     // field masks
     foreach (shadowed[i]) begin
@@ -423,8 +432,8 @@ module wrp_tb;
     end
     write_okay("falloff limit", REG_FALLOFF, 32'hFFFF_FFFF);
     read_expect("falloff limit", REG_FALLOFF, 32'd256, '1);
-    write_okay("falloff limit", REG_FALLOFF + 12'h0FC, 32'h0000_01FF);
-    read_expect("falloff limit", REG_FALLOFF + 12'h0FC, 32'd256, '1);
+    write_okay("falloff limit", REG_FALLOFF + FALLOFF_LAST, 32'h0000_01FF);
+    read_expect("falloff limit", REG_FALLOFF + FALLOFF_LAST, 32'd256, '1);
     write_okay("falloff limit", REG_FALLOFF + 12'h044, 32'h0000_0101);
     read_expect("falloff limit", REG_FALLOFF + 12'h044, 32'd256, '1);
     write_okay("falloff limit", REG_FALLOFF + 12'h048, 32'h0000_0100);
@@ -469,7 +478,7 @@ module wrp_tb;
     foreach (shadowed[i])
       write_okay("clear", shadowed[i], 32'h0);
     write_okay("clear", REG_FALLOFF, 32'h0);
-    write_okay("clear", REG_FALLOFF + 12'h0FC, 32'h0);
+    write_okay("clear", REG_FALLOFF + FALLOFF_LAST, 32'h0);
     write_okay("clear", REG_FALLOFF + 12'h044, 32'h0);
     write_okay("clear", REG_FALLOFF + 12'h048, 32'h0);
     write_okay("clear", REG_FALLOFF + 12'h04C, 32'h0);
@@ -985,6 +994,18 @@ module wrp_tb;
       $display("NOTE window of pixels %0d to %0d took %0d cycles", window_start, window_end,
                u_consumer.window_last_cycle - u_consumer.window_first_cycle + 1);
 
+    // the reference window against the performance model, at latency 40 and 80
+    if (case_name == "reference" && u_consumer.window_first_cycle >= 0 && u_consumer.window_last_cycle >= 0
+        && (u_memory.latency == 40 || u_memory.latency == 80)) begin
+      longint measured;
+      longint predicted;
+      measured = u_consumer.window_last_cycle - u_consumer.window_first_cycle + 1;
+      predicted = (u_memory.latency == 40) ? MODEL_WINDOW_40 : MODEL_WINDOW_80;
+      if (100 * measured > 103 * predicted)
+        report_error($sformatf("window took %0d cycles at latency %0d, 3%% over the performance model's %0d",
+                               measured, u_memory.latency, predicted));
+    end
+
     if (test == "workload") begin
       if (window_start < 0 || window_end < 0 || u_consumer.window_first_cycle < 0 || u_consumer.window_last_cycle < 0) begin
         report_error("workload: the case has no measured window");
@@ -993,7 +1014,7 @@ module wrp_tb;
         window_cycles = u_consumer.window_last_cycle - u_consumer.window_first_cycle + 1;
         $display("NOTE window fills: inset %0d, periphery %0d, mesh bursts %0d", window_fills[1], window_fills[2], window_fills[0]);
         $display("FIGURE window_cycles %0d", window_cycles);
-        if (case_name == "reference" && (10 * window_fills[1] > 11 * WINDOW_INSET_FILLS || 10 * window_fills[2] > 11 * WINDOW_PERIPH_FILLS))
+        if (case_name == "reference" && (50 * window_fills[1] > 51 * WINDOW_INSET_FILLS || 50 * window_fills[2] > 51 * WINDOW_PERIPH_FILLS))
           report_error($sformatf("workload: window took %0d inset and %0d periphery fills, the model needs %0d and %0d",
                                  window_fills[1], window_fills[2], WINDOW_INSET_FILLS, WINDOW_PERIPH_FILLS));
         if (window_cycles > WINDOW_LIMIT)

@@ -80,8 +80,13 @@ def reference_vertex(m):
     return vertex
 
 
+# The table spans squared distances up to 32 entries of 1,024 (shift 10), a
+# radius of 181 pixels, falling from 256 near the gaze point to 24 at the edge.
+REFERENCE_SHIFT = 10
+
+
 def reference_table():
-    return [min(256, 24 + (232 * (63 - i) ** 2) // 47 ** 2) for i in range(model.FALLOFF_DEPTH)]
+    return [min(256, 24 + (232 * (63 - 2 * i) ** 2) // 47 ** 2) for i in range(model.FALLOFF_DEPTH)]
 
 
 # register sets
@@ -258,7 +263,7 @@ def reference_case():
     for m, base in enumerate(bases):
         mesh_space.put(base, rows, reference_vertex(m))
         check_bounds(mesh_space, base, rows)
-    frame = registers(60, height, (960, 200), (96, 160), 9, bases,
+    frame = registers(60, height, (960, 200), (96, 160), REFERENCE_SHIFT, bases,
                       (0x2000_0000, 64), (0x4000_0000, 128), reference_table())
     clamps = write_case("reference", [frame], mesh_space, pixel_limit=18 * 1920, window=(15_360, 31_743))
     assert clamps == [0]
@@ -316,9 +321,9 @@ def gradient_case():
 
     table = reference_table()
     frames = [
-        registers(cells, height, (192, 20), (77, 201), 9, bound_bases,
+        registers(cells, height, (192, 20), (77, 201), REFERENCE_SHIFT, bound_bases,
                   (0x2100_0000, 64), (0x4100_0000, 32), table),
-        registers(cells, height, (200, 24), (131, 59), 9, wild_bases,
+        registers(cells, height, (200, 24), (131, 59), REFERENCE_SHIFT, wild_bases,
                   (0x2200_0000, 64), (0x4200_0000, 32), table),
     ]
     clamps = write_case("gradient", frames, mesh_space)
