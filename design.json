@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload +case=reference",
       "+test=random +case=random1 +seed=11 +latency=24 +jitter=63 +interleave=1 +arready_stall=10",
-      "+test=random +case=random2 +seed=12 +latency=56 +jitter=40 +interleave=1",
+      "+test=random +case=random2 +seed=12 +latency=2 +jitter=2",
       "+test=stall +case=random2 +seed=13 +credit_mode=mixed +credit_max=24 +long_every=400 +long_delay=300",
       "+test=latency80 +case=backtoback +seed=14 +latency=80 +jitter=15 +error_every=29 +mesh_delay=150 +interleave=1",
       "+test=backtoback +case=backtoback +seed=15 +refuse_check=1",

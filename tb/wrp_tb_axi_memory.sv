@@ -97,6 +97,23 @@ module wrp_tb_axi_memory
   endfunction
 
   // index of the burst whose beat goes next, or -1
+  // A tile can leave the cache only after the pixel that fetched it has left
+  // bank read, at least 67 cycles after its lookup, so a second fill of one
+  // tile within 48 cycles means that a lookup missed a tile that was there.
+  localparam int REFETCH_CYCLES = 48;
+  longint last_fill [2][logic [31:0]];
+
+  function automatic void check_refetch();
+    int layer;
+    if (axi_arid != 2'd1 && axi_arid != 2'd2)
+      return;
+    layer = int'(axi_arid) - 1;
+    if (last_fill[layer].exists(axi_araddr) && cycle - last_fill[layer][axi_araddr] < REFETCH_CYCLES)
+      report_error($sformatf("AXI: tile %08h of ID %0d fetched again %0d cycles after its last fill",
+                             axi_araddr, axi_arid, cycle - last_fill[layer][axi_araddr]));
+    last_fill[layer][axi_araddr] = cycle;
+  endfunction
+
   function automatic int choose_burst(longint at_cycle);
     int candidates [3];
     int count;
@@ -211,6 +228,7 @@ module wrp_tb_axi_memory
         if (arready_q) begin
           burst_t burst;
           check_request();
+          check_refetch();
           burst.serial = serial_next;
           burst.id = axi_arid;
           burst.address = {axi_araddr[31:4], 4'h0};
