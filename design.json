@@ -71,7 +71,7 @@
       "+test=backtoback +case=backtoback +seed=15 +refuse_check=1",
       "+test=gradient +case=gradient +seed=16 +clamp_from=1",
       "+test=core_reset +case=small +seed=3",
-      "+test=apb_reset +case=small +seed=4",
+      "+test=apb_reset +case=capacity +seed=4",
       "+test=both_reset +case=small +seed=5",
       "+test=reset_sweep +case=small +seed=6",
       "+test=reference80 +case=reference +seed=17 +latency=80"

@@ -942,6 +942,30 @@ module wrp_tb;
   // fills issued while the measured window is output
   int window_fills [3] = '{0, 0, 0};
 
+  // Fills of each frame and layer. A frame's fills all come before its last
+  // pixel, and the next frame starts only after that pixel has left.
+  int frame_fills [MAX_FRAMES][2];
+
+  initial
+    foreach (frame_fills[frame, layer])
+      frame_fills[frame][layer] = 0;
+
+  always @(posedge clk)
+    if (rst_n === 1'b1 && axi_arvalid === 1'b1 && axi_arready === 1'b1 && (axi_arid == 2'd1 || axi_arid == 2'd2)
+        && u_consumer.frame < MAX_FRAMES)
+      frame_fills[u_consumer.frame][int'(axi_arid) - 1]++;
+
+  // Where a case lists the distinct tiles of each frame, they fit in the
+  // cache, so each tile is filled exactly once in its frame.
+  task automatic fill_checks();
+    if (!fill_counts || core_resets > 0)
+      return;
+    for (int frame = 0; frame < frames; frame++)
+      if (frame_fills[frame][0] != frame_tiles[frame][0] || frame_fills[frame][1] != frame_tiles[frame][1])
+        report_error($sformatf("frame %0d took %0d inset and %0d periphery fills for %0d and %0d distinct tiles, which fit in the cache",
+                               frame, frame_fills[frame][0], frame_fills[frame][1], frame_tiles[frame][0], frame_tiles[frame][1]));
+  endtask
+
   initial begin
     int first [3];
     @(u_consumer.window_first);
@@ -989,6 +1013,7 @@ module wrp_tb;
     endcase
 
     end_checks();
+    fill_checks();
 
     if (test != "workload" && u_consumer.window_first_cycle >= 0 && u_consumer.window_last_cycle >= 0)
       $display("NOTE window of pixels %0d to %0d took %0d cycles", window_start, window_end,

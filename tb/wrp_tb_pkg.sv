@@ -8,6 +8,8 @@ package wrp_tb_pkg;
   localparam int MAX_PIXELS = 262144;
   localparam int MESH_BEATS = 65536;
   localparam logic [31:0] MESH_REGION = 32'h1000_0000;
+  localparam logic [31:0] FILL_MARK = 32'h4649_4C4C;
+  localparam int INFO_WORDS = 3 * MAX_FRAMES + 5;
 
   // register addresses
   localparam logic [11:0] REG_CTRL = 12'h000;
@@ -35,7 +37,7 @@ package wrp_tb_pkg;
   localparam int APB_LOST = 2;
 
   // case files
-  logic [31:0]  info [0:MAX_FRAMES+3];
+  logic [31:0]  info [0:INFO_WORDS-1];
   logic [63:0]  writes [0:MAX_WRITES-1];
   logic [127:0] mesh [0:MESH_BEATS-1];
   logic [31:0]  expected [0:MAX_PIXELS-1];
@@ -49,6 +51,10 @@ package wrp_tb_pkg;
   int frame_width [MAX_FRAMES];
   int frame_height [MAX_FRAMES];
   bit last_frame_cut = 1'b0;
+
+  // distinct tiles of each frame and layer, where the case lists them
+  bit fill_counts = 1'b0;
+  int frame_tiles [MAX_FRAMES][2];
 
   // error log
   int error_count = 0;
@@ -122,7 +128,7 @@ package wrp_tb_pkg;
       mesh[i] = '0;
     for (int i = 0; i < MAX_WRITES; i++)
       writes[i] = '1;
-    for (int i = 0; i < MAX_FRAMES + 4; i++)
+    for (int i = 0; i < INFO_WORDS; i++)
       info[i] = '0;
 
     $readmemh({folder, "/info.hex"}, info);
@@ -156,6 +162,12 @@ package wrp_tb_pkg;
       frame_height[frame] = (height == 0) ? 1 : height;
       frame_pixels[frame] = int'(info[4 + frame]);
     end
+
+    fill_counts = (info[4 + frames] == FILL_MARK);
+    if (fill_counts)
+      for (int frame = 0; frame < frames; frame++)
+        for (int layer = 0; layer < 2; layer++)
+          frame_tiles[frame][layer] = int'(info[5 + frames + 2 * frame + layer]);
 
     last_frame_cut = 1'b0;
     begin

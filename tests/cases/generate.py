@@ -219,7 +219,19 @@ def write_mesh(path, beats):
             expected_index = index + 1
 
 
-def write_case(name, frames, mesh_space, pixel_limit=None, window=None):
+FILL_MARK = 0x46494C4C
+
+
+def distinct_tiles(frame, count):
+    tiles = (set(), set())
+    for x, y in frame.positions(count):
+        for layer, sample in enumerate(frame.samples(x, y)):
+            if sample is not None:
+                tiles[layer].update(model.footprint_tags(sample))
+    return [len(t) for t in tiles]
+
+
+def write_case(name, frames, mesh_space, pixel_limit=None, window=None, fill_counts=False):
     folder = os.path.join(HERE, name)
     os.makedirs(folder, exist_ok=True)
     memory = model.Memory(mesh_space.beats)
@@ -229,6 +241,7 @@ def write_case(name, frames, mesh_space, pixel_limit=None, window=None):
     counts = []
     expected = []
     clamps = []
+    fills = []
 
     for k, values in enumerate(frames):
         for address in sorted(values):
@@ -243,9 +256,14 @@ def write_case(name, frames, mesh_space, pixel_limit=None, window=None):
         counts.append(count)
         expected.extend(frame.pixels(count))
         clamps.append(int(frame.clamped))
+        if fill_counts:
+            fills.extend(distinct_tiles(frame, count))
 
     start, end = window if window else (model.MASK32, model.MASK32)
-    write_words(os.path.join(folder, "info.hex"), [len(frames), len(expected), start, end] + counts, 8)
+    info = [len(frames), len(expected), start, end] + counts
+    if fill_counts:
+        info += [FILL_MARK] + fills
+    write_words(os.path.join(folder, "info.hex"), info, 8)
     write_words(os.path.join(folder, "writes.hex"), writes + [END_OF_WRITES], 16)
     write_words(os.path.join(folder, "expected.hex"), expected, 8)
     write_mesh(os.path.join(folder, "mesh.hex"), mesh_space.beats)
@@ -344,6 +362,49 @@ def small_case():
     write_case("small", frames, mesh_space)
 
 
+# Each frame touches at most 60 distinct tiles of each layer, a few below the
+# 64 slots, so every tile must be filled once and then stay cached for the
+# rest of the frame. A slot that is lost or held too long shows as fills
+# beyond these counts, although every pixel is right.
+#
+# The periphery spans 60 tile columns of one tile row in every frame. In the
+# first and last frames the inset source row straddles a tile edge on the
+# last line over the first cells only, which brings the inset to 58 and 60
+# tiles. The second frame has one inset pixel per line, at the right edge,
+# and its first one misses four tiles at a tile corner. Its lookups are
+# followed by a long run of pixels outside the window whose source tiles are
+# not cached, and the 58 fills before it bring the slot pointer to its wrap
+# there, so a pick of slot 0 meets pixels without a lookup.
+def capacity_case():
+    rng = random.Random(6)
+    mesh_space = MeshSpace()
+    cells = 30
+    height = 8
+    rows = ((height - 1) >> 5) + 2
+
+    def straddle_vertex(inset_dx):
+        def vertex(c, r):
+            return inset_dx(c), 0 if c < 3 else -16, -32, 0
+        return vertex
+
+    def edge_vertex(c, r):
+        inset_dy = {27: -256, 28: -128, 29: 0}.get(c, -256 if c < 27 else 128)
+        return 120, inset_dy, -32, 0
+
+    plan = ((straddle_vertex(lambda c: 0), (192, 192), (0x2100_0000, 64), (0x4100_0000, 128)),
+            (edge_vertex, (1151, 0), (0x2300_0000, 64), (0x4300_0000, 128)),
+            (straddle_vertex(lambda c: min(256, 32 * c)), (192, 192), (0x2500_0000, 48), (0x4500_0000, 64)))
+    frames = []
+    for n, (vertex, gaze, inset, periph) in enumerate(plan):
+        base = slot_base(n)
+        mesh_space.put(base, rows, vertex)
+        check_bounds(mesh_space, base, rows)
+        frames.append(registers(cells, height, gaze, (rng.randrange(256), rng.randrange(256)),
+                                REFERENCE_SHIFT, [base] * 4, inset, periph, reference_table()))
+    clamps = write_case("capacity", frames, mesh_space, fill_counts=True)
+    assert clamps == [0, 0, 0]
+
+
 def main():
     reference_case()
     random_case("random1", 1, ("inside", "edge", "near outside"), ignored_bits=False)
@@ -351,6 +412,7 @@ def main():
     back_to_back_case()
     gradient_case()
     small_case()
+    capacity_case()
 
 
 if __name__ == "__main__":
