@@ -71,3 +71,28 @@ CHECK_DEF ?= $(STAGES)/3_place.def
 check-floorplan: $(CHECK_DEF)
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk \
 	  --lef $(addprefix $(PLATFORM_LEF)/,$(CELL_LEFS) $(SRAM_LEFS))
+
+# The floorplan check must fail on a placed DEF with one cell moved into the notch.
+check-floorplan-fails: $(STAGES)/3_place.def
+	awk '/^COMPONENTS/{c=1} c && /PLACED/ && !done {sub(/\( [0-9]+ [0-9]+ \)/, "( 200000 200000 )"); done=1} 1' \
+	  $(STAGES)/3_place.def > $(STAGES)/3_place_notch.def
+	! $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(STAGES)/3_place_notch.def
+
+# early sign-off on the placed design
+early: $(STAGES)/3_place.def
+	signoff run signoff/wrp.toml --early $(STAGES)/3_place.def --out build/signoff-early
+
+# continuous integration
+ci:
+	scripts/ci_steps.sh
+
+.PHONY: check-floorplan-fails early ci
+
+# netlist of the placed design, and its equivalence with the RTL
+$(STAGES)/3_place.v: $(STAGES)/3_place.odb
+	STAGE_DB=$< NETLIST_OUT=$@ $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=3_place_netlist
+
+equiv-placed: $(STAGES)/3_place.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(STAGES)/3_place.v
+
+.PHONY: equiv-placed

@@ -260,6 +260,11 @@ cover at most 15 columns by 4 rows, 60 tiles. Both fit in 64 slots, so a
 lookup always finds a free slot once the fills of earlier pixels complete,
 and the pipeline cannot hang.
 
+Note that the tile fetch keeps four free slots picked ahead for the next
+misses, and a picked slot no longer holds its tile. At most 60 tiles
+therefore stay cached, so a frame that touches 61 to 64 distinct tiles of a
+layer fetches some of them twice. Allocation still has all 64 slots.
+
 Bilinear filter
 ---------------
 

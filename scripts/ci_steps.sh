@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Runs the landing checks in order and prints one line per step and a count.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($(( $(date +%s) - start )) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log"
+  fi
+}
+
+# function: lock, design, bench and mutants; the model's own tests
+step signoff-function signoff run signoff/wrp.toml --only lock,design,bench,mutants --out build/signoff-ci
+step model python3 -m pytest -q tests/model
+
+# synthesis and the layout flow through placement, with its checks
+step flow make ci-flow
+step place make place
+step floorplan make check-floorplan
+step floorplan-check-fails make check-floorplan-fails
+
+# equivalence of the placed netlist, and the early sign-off of the placed design
+step equivalence make equiv-placed
+step early make early
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
