@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # synthesis, and the tools that run each step
 -include tools/flow.mk
+-include tools/checks.mk
 
 # layout flow
 SYNTH_NETLIST ?= build/synth/wrp.v
@@ -22,21 +23,24 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
   -o $(STAGES)/1_2_yosys.v -o $(STAGES)/1_2_yosys.sdc
 
-.PHONY: floorplan place place-report ci-flow picture check-floorplan flow-tool
+.PHONY: floorplan place place-report ci-flow picture check-floorplan flow-tool cts route finish signoff clock-report picture-routed
 
 flow-tool:
 	@test -n "$(OPENROAD_EXE)" && test -x "$(OPENROAD_EXE)" \
 	  || { echo "no place-and-route tool: tools/flow.mk must set OPENROAD_EXE"; exit 1; }
 
-$(STAGES)/1_2_yosys.v: $(SYNTH_NETLIST)
+# The copies are compared by content, since SYNTH_NETLIST and FLOW_SDC may
+# name another file that is older than the copy.
+$(STAGES)/1_2_yosys.v: $(SYNTH_NETLIST) stage-inputs
 	mkdir -p $(STAGES)
-	cp $< $@
-	rm -f $(STAGES)/1_synth.odb
+	cmp -s $< $@ || { cp $< $@ && rm -f $(STAGES)/1_synth.odb; }
 
-$(STAGES)/1_2_yosys.sdc: $(FLOW_SDC)
+$(STAGES)/1_2_yosys.sdc: $(FLOW_SDC) stage-inputs
 	mkdir -p $(STAGES)
-	cp $< $@
-	rm -f $(STAGES)/1_synth.odb
+	cmp -s $< $@ || { cp $< $@ && rm -f $(STAGES)/1_synth.odb; }
+
+.PHONY: stage-inputs
+stage-inputs:
 
 floorplan: flow-tool $(STAGES)/1_2_yosys.v $(STAGES)/1_2_yosys.sdc
 	$(ORFS) floorplan
@@ -55,13 +59,18 @@ place-report: $(STAGES)/3_place.odb
 	STAGE_DB=$(STAGES)/3_place.odb STAGE_SDC=$(STAGES)/3_place.sdc \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
 
-# layout picture of the placed design
+# layout pictures: the placed design, and the routed one for the documents
+PICTURE = QT_QPA_PLATFORM=offscreen LEF_FILES="$(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS))" \
+  openroad -gui -exit flow/scripts/picture.tcl
 picture: $(STAGES)/3_place.def
+	DEF_IN=$(STAGES)/3_place.def IMAGE_OUT=$(STAGES)/3_place.png PICTURE_LAYERS="M1" PICTURE_WIRES=0 $(PICTURE)
+	convert $(STAGES)/3_place.png -resize 640x640 -colors 32 PNG8:$(STAGES)/placed.png
+
+picture-routed: $(STAGES)/6_final.def
 	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF_IN=$(STAGES)/3_place.def IMAGE_OUT=$(STAGES)/3_place.png \
-	  LEF_FILES="$(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS))" \
-	  openroad -gui -exit flow/scripts/picture.tcl
-	convert $(STAGES)/3_place.png -resize 640x640 -colors 32 PNG8:doc/images/placed.png
+	DEF_IN=$(STAGES)/6_final.def IMAGE_OUT=$(STAGES)/6_final.png PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" PICTURE_WIRES=1 \
+	  $(PICTURE)
+	convert $(STAGES)/6_final.png -resize 640x640 -colors 32 PNG8:doc/images/routed.png
 
 $(STAGES)/3_place.def: $(STAGES)/3_place.odb
 	STAGE_DB=$< DEF_OUT=$@ $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_place_def
@@ -96,3 +105,44 @@ equiv-placed: $(STAGES)/3_place.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(STAGES)/3_place.v
 
 .PHONY: equiv-placed
+
+# Clock tree, routing and finish. Each stage leaves its database in $(STAGES),
+# and a call redoes only the stages whose inputs, settings or hooks changed.
+# The tree is the project's own step (flow/scripts/cts.tcl) in place of the
+# flow's, and the flow goes on from the database that it writes.
+$(STAGES)/3_place.odb: flow-tool $(STAGES)/1_2_yosys.v $(STAGES)/1_2_yosys.sdc
+	$(ORFS) place
+
+$(STAGES)/4_1_cts.odb: $(STAGES)/3_place.odb flow/cts.mk flow/scripts/cts.tcl flow/scripts/post_cts.tcl \
+  constraints/wrp_flow.sdc
+	rm -f $@ $(STAGES)/4_cts.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	test -f $@
+
+cts: $(STAGES)/4_1_cts.odb
+	$(ORFS) $(STAGES)/4_cts.odb
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
+
+# clock skew, insertion delay and clock-pin slew at every corner
+# (CLOCK_SPEF empty: placement estimates, for a database before routing)
+CLOCK_DB ?= $(STAGES)/6_final.odb
+CLOCK_SPEF ?= $(STAGES)/6_final.spef
+CLOCK_SLEW_LIMIT ?= 60
+clock-report: $(CLOCK_DB)
+	STAGE_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF))) \
+	  CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) FLOW_CONSTRAINTS=$(abspath constraints/wrp_func.sdc) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report
+
+# The whole sign-off on the final layout, then the project's own checks on it.
+# The sign-off run takes about 36 GB: run nothing else large beside it.
+signoff: finish
+	status=0; \
+	signoff run signoff/wrp.toml --out build/signoff-full || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(STAGES)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	exit $$status

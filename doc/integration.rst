@@ -44,15 +44,15 @@ the 256x64.
 Clocks and resets
 -----------------
 
-==========  ========================  =====================================================
-port        function mode             notes
-==========  ========================  =====================================================
-``clk``     888.8 ps (1.125 GHz)      core; every port but APB and scan is timed on it
-``pclk``    5 ns, asynchronous        APB only
-``rst_n``   asynchronous, active low  at least 64 ``clk`` cycles with both clocks running;
-                                      also the reset of the AXI port and the pixel link
-``presetn`` asynchronous, active low  at least 8 ``pclk`` cycles
-==========  ========================  =====================================================
+============  ========================  =====================================================
+port          function mode             notes
+============  ========================  =====================================================
+``clk``       888.8 ps (1.125 GHz)      core; every port but APB and scan is timed on it
+``pclk``      5 ns, asynchronous        APB only
+``rst_n``     asynchronous, active low  at least 64 ``clk`` cycles with both clocks running;
+                                        also the reset of the AXI port and the pixel link
+``presetn``   asynchronous, active low  at least 8 ``pclk`` cycles
+============  ========================  =====================================================
 
 ``rst_n`` resets the AXI port and the pixel link together with the core, as
 ARESETn does for an AXI interface. The fabric must drop every burst in

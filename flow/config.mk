@@ -42,8 +42,9 @@ export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
-# routing: M1 to M7 for signals, M8 and M9 for the power mesh only
-export MIN_ROUTING_LAYER = M1
+# Routing: M2 to M7 for signals, M8 and M9 for the power mesh only. M1 is
+# left to the cells' own pins, where its few tracks overflowed first.
+export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
@@ -51,12 +52,18 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_enable.tcl
 
 # run
-export NUM_CORES = 4
+export NUM_CORES = 8
 export SKIP_REPORT_METRICS = 1
 
-# A stage whose hook changed is run again, and the stages after it follow.
+# clock tree, routing and finish
+include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/finish.mk
+
+# A stage whose settings or hook changed is run again, and the stages after it
+# follow. The clock tree step is the project's own (Makefile).
 STAGE_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
 $(STAGE_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(FLOW_DIR)/scripts/floorplan.tcl \
   $(FLOW_DIR)/scripts/scan_replace.tcl
 $(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scripts/scan_stitch.tcl
 $(STAGE_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/scripts/scan_enable.tcl
+$(STAGE_DIR)/5_1_grt.odb: $(FLOW_DIR)/route.mk
+$(STAGE_DIR)/6_1_fill.odb: $(FLOW_DIR)/finish.mk $(FLOW_DIR)/scripts/final_rc.tcl

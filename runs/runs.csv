@@ -1,2 +1,12 @@
 run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 001,001-first-placement.rst,detailed placement,-42.3,-796.9,-6.2,16,0,14121
+002,002-placement-new-rtl.rst,detailed placement,-57.4,-245.8,-5.9,6,,13934
+003,003-scan-enable-free.rst,global placement (landing checks failed),-2636.8,-43910.0,,,,
+004,002-placement-new-rtl.rst,detailed placement,-21.8,-76.4,-7.1,2,,13939
+005,005-sram-clocks.rst,clock tree and repair,9.9,0.0,9.1,,,15468
+006,005-sram-clocks.rst,clock tree and repair,15.6,0.0,10.0,,,15125
+007,007-clock-gate-sizing.rst,clock tree and repair,17.9,0.0,9.8,,,15177
+008,007-clock-gate-sizing.rst,clock tree and repair,17.4,0.0,10.0,,,15198
+009,009-first-routed-signoff.rst,GDS and whole sign-off,18.1,0.0,8.6,1,12,15388
+010,009-first-routed-signoff.rst,GDS,15.3,0.0,10.0,2,0,15395
+011,011-tree-common-commands.rst,GDS and partial sign-off,21.5,0.0,7.0,0,15,15306

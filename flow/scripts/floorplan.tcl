@@ -26,14 +26,15 @@ set tap_share 0.004
 
 # Outline: a square core of side C minus its upper-right quarter, inside a die
 # that is 2.16 um larger on every side, so the L core has C^2 - (C/2 + m)^2.
-# C is a multiple of 2.16 um, which keeps the inner corner, rows, sites and the
+# C is rounded up to a multiple of 2.16 um, so utilization never ends above
+# the target, and the multiple keeps the inner corner, rows, sites and the
 # M4 and M5 tracks in step and leaves the top macros 0.24 um from the edge.
 # CORE_SIDE in the flow settings, once set, fixes C.
 set utilization 0.54
 set margin 2.16
 set needed [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
 set exact_side [expr {($margin + sqrt($margin * $margin + 3 * ($margin * $margin + $needed))) / 1.5}]
-set side [expr {2.16 * round($exact_side / 2.16)}]
+set side [expr {2.16 * ceil($exact_side / 2.16 - 1e-9)}]
 if {[env_var_exists_and_non_empty CORE_SIDE]} {
   set side $::env(CORE_SIDE)
 }

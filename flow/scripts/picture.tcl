@@ -1,4 +1,4 @@
-# Picture of the placed design: cells, macros and pins, without wires
+# Picture of the design: cells, macros and pins, and the wires once routed
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
@@ -6,10 +6,17 @@ foreach lef $::env(LEF_FILES) {
 read_def $::env(DEF_IN)
 
 # The viewer leaves out cells that would be under a few pixels, so the picture
-# is drawn at 0.08 um a pixel and scaled down afterwards.
+# is drawn at 0.08 um a pixel and scaled down afterwards. The supply grid
+# would cover everything, so only signal and clock wires are drawn.
 gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
+foreach layer $::env(PICTURE_LAYERS) {
+  gui::set_display_controls "Layers/$layer" visible true
+}
 gui::set_display_controls "Nets/*" visible false
+if {$::env(PICTURE_WIRES)} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
 gui::set_display_controls "Instances/Physical/*" visible false
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -69,9 +69,9 @@ while {[llength $items] > $fanout} {
   set next_items {}
   set index 0
   foreach group [split_groups $items $fanout] {
-    set name scan_en_tree_${level}_$index
-    set net [odb::dbNet_create $block $name]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    # A net and a cell of the same name stop the netlist readers of sign-off.
+    set net [odb::dbNet_create $block scan_en_tree_${level}_$index]
+    set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_${level}_$index]
     set x_sum 0
     set y_sum 0
     foreach item $group {
