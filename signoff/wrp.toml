@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/wrp.v"
+synth = "build/synth-layout/wrp.v"
 def = "build/flow/results/asap7/wrp/base/6_final.def"
 gds = "build/flow/results/asap7/wrp/base/6_final.gds"
 
@@ -14,6 +14,14 @@ sdc = ["constraints/wrp_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/wrp_shift.sdc"]
+
+# Clocks, resets and scan ports have no budget in function mode; they are
+# driven and loaded as the interfaces are.
+[[timing.port]]
+name = ["clk", "pclk", "rst_n", "presetn", "scan_*"]
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
 
 [[macro]]
 name = "fakeram_256x128"
@@ -28,3 +36,31 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# clock-domain crossings of the APB bridge and the resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset ports, each taken into its domain by a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.acknowledge", "u_core_reset.stage2"]
+reason = "four-phase request and acknowledge of the APB bridge, and the core's reset state taken into pclk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_addr", "u_apb.hold_wdata", "u_apb.hold_write"]
+reason = "address and write data held stable in the pclk domain while the request is up; the core samples them only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.answer_data", "u_apb.answer_error"]
+reason = "read data and error held stable by the core while its acknowledge is up; the pclk side samples them only after the synchronized acknowledge rises"
+
+# inputs that the block does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "axi_rlast"]
+reason = "APB addresses are word addresses, so bits 1:0 are ignored; the block counts the beats of each burst, so RLAST is not needed"
