@@ -1,0 +1,68 @@
+# Tools of the flow, and the synthesis and equivalence targets
+
+# The including Makefile keeps its own default target.
+flow_mk_default_goal := $(.DEFAULT_GOAL)
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+OPENROAD_EXE ?= $(shell command -v laypnr)
+FLOW_HOME ?= /opt/orfs/flow
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# synthesis
+SYNTH_TOP ?= wrp
+SYNTH_DIR ?= build/synth
+SYNTH_SDC ?= constraints/wrp_func.sdc
+SYNTH_VT ?= RVT LVT SLVT
+SYNTH_THREADS ?= 8
+SYNTH_RTL := rtl/wrp_pkg.sv $(filter-out rtl/wrp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SYNTH_LIBS := $(foreach vt,$(SYNTH_VT),$(sort $(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+              $(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram_256x64.lib
+
+.PHONY: synth equiv
+
+synth: $(SYNTH_DIR)/$(SYNTH_TOP).v
+
+$(SYNTH_DIR)/$(SYNTH_TOP).v: $(SYNTH_RTL) $(SYNTH_SDC) tools/synth.tcl tools/flow.mk
+	rm -rf $(SYNTH_DIR)/stages $@
+	mkdir -p $(SYNTH_DIR)
+	start=$$(date +%s); \
+	FLOW_HOME=$(FLOW_HOME) SYNTH_TOP=$(SYNTH_TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_VT="$(SYNTH_VT)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL="$(SYNTH_RTL)" \
+	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1; \
+	status=$$?; \
+	echo "wall $$(( $$(date +%s) - start )) s" >> $(SYNTH_DIR)/synth.log; \
+	grep -E '^(ERROR|Note: \[FLOW-04[0-2]\])' $(SYNTH_DIR)/synth.log; \
+	exit $$status
+
+# Equivalence of a netlist with the RTL: the synthesized one by default, or the
+# one that the layout flow writes (make equiv EQUIV_NETLIST=...). scan_en is held
+# low and scan_out is taken off both sides. The checker refuses paths through a
+# link and inputs in its own folder, so it runs in the real folder with its
+# inputs one level below.
+EQUIV_NETLIST ?= $(SYNTH_DIR)/$(SYNTH_TOP).v
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
+EQUIV_DIR ?= build/equiv
+EQUIV_WALL_S ?= 3600
+EQUIV_THREADS ?= 8
+EQUIV_CLOCKS ?= clk pclk
+EQUIV_REMOVED ?= scan_out
+
+equiv: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(EQUIV_REMOVED)) \
+	  --findings $(EQUIV_DIR)/in/ref.found -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { cat $(EQUIV_DIR)/ref.log; exit 1; }
+	tclsh tools/remove_ports.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v $(SYNTH_TOP) $(EQUIV_REMOVED)
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
+	sed -e 's|@TOP@|$(SYNTH_TOP)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL_S@|$(EQUIV_WALL_S)|' \
+	  -e 's|@CLOCKS@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_CLOCKS)))|' \
+	  -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(SYNTH_LIBS)))|' tools/equiv.yaml.in > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml
+
+.DEFAULT_GOAL := $(flow_mk_default_goal)
