@@ -15,10 +15,27 @@ sdc = ["constraints/wrp_func.sdc"]
 name = "shift"
 sdc = ["constraints/wrp_shift.sdc"]
 
-# Clocks, resets and scan ports have no budget in function mode; they are
-# driven and loaded as the interfaces are.
+# Clocks, resets and scan ports have no budget in function mode. They are
+# driven and loaded as the interfaces are, and the idle scan ports get half
+# a period of their chain's clock each way.
 [[timing.port]]
-name = ["clk", "pclk", "rst_n", "presetn", "scan_*"]
+name = ["scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["clk", "pclk", "rst_n", "presetn"]
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
