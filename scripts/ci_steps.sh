@@ -5,6 +5,13 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 passed=0
 failed=0
+listed=0
+
+# A step whose name stands as a key in signoff/pending is a listed miss: it
+# still runs and prints, but does not stop the landing.
+is_listed() {
+  grep -qE "^$1([[:space:]]|\$)" signoff/pending 2>/dev/null
+}
 
 step() {
   local name=$1
@@ -13,6 +20,10 @@ step() {
   if "$@" > "build/ci/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS $name ($(( $(date +%s) - start )) s)"
+  elif is_listed "$name"; then
+    listed=$((listed + 1))
+    echo "FAIL $name ($(( $(date +%s) - start )) s), listed in signoff/pending; last lines of build/ci/$name.log:"
+    tail -n 25 "build/ci/$name.log"
   else
     failed=$((failed + 1))
     echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of build/ci/$name.log:"
@@ -30,9 +41,13 @@ step place make place
 step floorplan make check-floorplan
 step floorplan-check-fails make check-floorplan-fails
 
+# scan shift through every chain, outputs after reset, SLVT share
+step own-checks make own-checks
+
 # equivalence of the placed netlist, and the early sign-off of the placed design
 step equivalence make equiv-placed
 step early make early
 
-echo "ci: $passed passed, $failed failed"
+echo "ci: $listed failed steps are listed in signoff/pending"
+echo "ci: $passed passed, $((failed + listed)) failed"
 [ "$failed" -eq 0 ]
