@@ -26,7 +26,7 @@ left                            ``apb_*``, ``clk``, ``rst_n``, ``pclk``, ``prese
 ==============================  =====================================================
 
 Pins are on M4 (vertical edges) and M5 (horizontal edges). Signal routing
-inside the macro uses M1 to M7. M8 and M9 carry the power mesh, which the
+inside the macro uses M2 to M7 (M1 only inside the cells). M8 and M9 carry the power mesh, which the
 chip's grid joins from above.
 
 The outline is set by the design's size and will be fixed at RTL freeze;

@@ -16,7 +16,8 @@ UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 1.5
 CLOCK_CHAINS = {"clk": 8, "pclk": 1}
 PIXEL_PIN_REACH = 30.0
-SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
+ROUTING_LAYERS = ("M2", "M7")
+SIGNAL_LAYERS = {"M2", "M3", "M4", "M5", "M6", "M7"}
 POWER_LAYERS = {"M8", "M9"}
 SCAN_EN_FANOUT = 32
 ROW_HEIGHT = 0.27
@@ -107,11 +108,26 @@ def read_def(path):
             layout["pins"][item[1]] = entry
         elif section == "NETS":
             members = []
-            for at, word in enumerate(item):
+            wiring = item.index("+") if "+" in item else len(item)
+            for at, word in enumerate(item[:wiring]):
                 if word == "(" and at + 3 < len(item) and item[at + 3] == ")":
                     members.append((item[at + 1], item[at + 2]))
-                elif word in ("ROUTED", "NEW", "FIXED", "COVER") and at + 1 < len(item):
-                    layout["wires"].add(item[at + 1])
+            # A via down to a cell pin is written as a one-point segment on
+            # M1, so only segments of two points, or patches, count as wires.
+            layer = None
+            points = 0
+            expect_layer = False
+            for word in item[wiring:] + ["NEW"]:
+                if word in ("ROUTED", "NEW", "FIXED", "COVER"):
+                    if layer and points > 1:
+                        layout["wires"].add(layer)
+                    layer, points, expect_layer = None, 0, True
+                elif expect_layer:
+                    layer, expect_layer = word, False
+                elif word == "(":
+                    points += 1
+                elif word == "RECT":
+                    points += 2
             layout["nets"][item[1]] = members
         elif section == "SPECIALNETS":
             layer = None
@@ -350,12 +366,12 @@ def main():
     check("scan_en", {component for component, _ in enables} == targets and widest <= SCAN_EN_FANOUT,
           f"reaches {len(enables)} of {len(targets)} scan flops and clock gates, widest net {widest} loads")
 
-    # layers: signals on M1 to M7, the power mesh on M8 and M9
+    # layers: signals on M2 to M7, the power mesh on M8 and M9
     layers = (settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER"))
     mesh = {layer for net, layer, _, _ in layout["special"] if layer in POWER_LAYERS}
     strangers = {net for net, layer, _, _ in layout["special"] if layer in POWER_LAYERS and net not in ("VDD", "VSS")}
     stray_wires = sorted(layout["wires"] - SIGNAL_LAYERS)
-    check("layers", layers == ("M1", "M7") and mesh == POWER_LAYERS and not strangers and not stray_wires,
+    check("layers", layers == ROUTING_LAYERS and mesh == POWER_LAYERS and not strangers and not stray_wires,
           f"signal routing {layers[0]} to {layers[1]}, signal wires off it {stray_wires}, "
           f"mesh on {sorted(mesh)}, other nets there {sorted(strangers)}")
 

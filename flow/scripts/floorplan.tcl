@@ -64,10 +64,12 @@ foreach row [$block getRows] {
   }
 }
 
-# A placement blockage covers the notch. Routing obstructions on every layer
-# stop 0.1 um short of its two inner edges, so that the pixel pins on those
-# edges keep their spacing to them, and the die's edge keeps wires out of that
-# strip. Obstructions that came with the polygon die give way to these.
+# The polygon die brings a placement blockage, and a routing obstruction on
+# every layer, that cover the notch from its edge. We keep them, so that the
+# router holds every wire a spacing from the edge, as sign-off does. The pixel
+# pins end on the edge: the router's report marks each of them (end of line),
+# and sign-off, which reads the same obstructions, does not. Obstructions set
+# 0.1 um inside the notch let wires run along the edge (run 009).
 set notch [list [expr {round($half * $dbu)}] [expr {round($half * $dbu)}] \
   [expr {round($die * $dbu)}] [expr {round($die * $dbu)}]]
 proc covers_notch {box notch} {
@@ -77,23 +79,24 @@ proc covers_notch {box notch} {
 set blocked 0
 foreach blockage [$block getBlockages] {
   if {[covers_notch [$blockage getBBox] $notch]} {
-    set blocked 1
+    incr blocked
   }
 }
-if {!$blocked} {
-  odb::dbBlockage_create $block {*}$notch
-}
+set covered {}
 foreach obstruction [$block getObstructions] {
-  if {[covers_notch [$obstruction getBBox] $notch]} {
-    odb::dbObstruction_destroy $obstruction
+  set box [$obstruction getBBox]
+  if {[covers_notch $box $notch]} {
+    lappend covered [[$box getTechLayer] getName]
   }
 }
-set clearance [expr {round(0.1 * $dbu)}]
-lassign $notch x1 y1 x2 y2
+set missing {}
 foreach layer [[$db getTech] getLayers] {
-  if {[$layer getType] in {ROUTING CUT}} {
-    odb::dbObstruction_create $block $layer [expr {$x1 + $clearance}] [expr {$y1 + $clearance}] $x2 $y2
+  if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni $covered} {
+    lappend missing [$layer getName]
   }
+}
+if {!$blocked || [llength $missing]} {
+  utl::error FLW 615 "The notch lacks its placement blockage or its obstruction on: $missing."
 }
 
 # Macros
