@@ -143,6 +143,9 @@ clock-report: $(CLOCK_DB)
 signoff: finish
 	status=0; \
 	signoff run signoff/wrp.toml --out build/signoff-full || status=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(STAGES)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(STAGES)/3_place.def || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_PLACED=$(STAGES)/6_final.odb SCAN_WORK=build/checks/scan-final || status=1; \
+	$(MAKE) --no-print-directory check-reset || status=1; \
+	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=build/signoff-full/layout/final.v || status=1; \
 	exit $$status

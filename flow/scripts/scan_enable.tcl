@@ -63,12 +63,15 @@ foreach iterm [$root getITerms] {
 }
 set load_count [llength $items]
 
+# Above the leaves a buffer drives a few others spread over a part of the
+# die, so those levels take a fanout of 6 to keep their wires short.
+set upper_fanout 6
 set level 0
 set buffers 0
-while {[llength $items] > $fanout} {
+while {[llength $items] > ($level == 0 ? $fanout : $upper_fanout)} {
   set next_items {}
   set index 0
-  foreach group [split_groups $items $fanout] {
+  foreach group [split_groups $items [expr {$level == 0 ? $fanout : $upper_fanout}]] {
     # A net and a cell of the same name stop the netlist readers of sign-off.
     set net [odb::dbNet_create $block scan_en_tree_${level}_$index]
     set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_${level}_$index]
@@ -93,9 +96,25 @@ while {[llength $items] > $fanout} {
   set items $next_items
   incr level
 }
+# One strong buffer at the centre of the top level takes the port's long net,
+# which the port's driver alone would leave too slow at the far end.
+set root_master [$db findMaster BUFx12_ASAP7_75t_R]
+set net [odb::dbNet_create $block scan_en_tree_root]
+set buffer [odb::dbInst_create $block $root_master scan_en_buffer_root]
+set x_sum 0
+set y_sum 0
 foreach item $items {
-  [lindex $item 2] connect $root
+  lassign $item x y iterm
+  $iterm disconnect
+  $iterm connect $net
+  incr x_sum $x
+  incr y_sum $y
 }
+[$buffer findITerm Y] connect $net
+[$buffer findITerm A] connect $root
+$buffer setLocation [expr {$x_sum / [llength $items]}] [expr {$y_sum / [llength $items]}]
+$buffer setPlacementStatus PLACED
+incr buffers
 
 global_connect
 
