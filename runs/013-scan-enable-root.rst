@@ -10,8 +10,8 @@ net, which runs across the die, and only the port's driver fed them::
 The tree is kept out of timing repair since run 010, so nothing mended it
 later. ``flow/scripts/scan_enable.tcl`` now builds the levels above the
 leaves with a fanout of 6, and puts one BUFx12 at the centre of the top
-level, so the port drives one input. The tree grew from 1,365 to 1,365 plus
-one root buffer over 5 levels (22,302 loads).
+level, so the port drives one input. The tree now has 1,365 buffers in 5
+levels for 22,302 loads.
 
 =========================  ===========  ===========
 figure (sign-off)          012          013
