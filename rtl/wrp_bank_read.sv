@@ -246,9 +246,9 @@ module wrp_bank_read
 
   // The macro output is undefined in a cycle without a read, so the words
   // are captured in the cycle after every read.
-  logic [3:0]   fresh;
-  logic [127:0] captured [4];
-  logic [127:0] word [4];
+  logic [3:0]       fresh;
+  logic [3:0][29:0] captured [4];
+  logic [3:0][29:0] word [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -268,14 +268,20 @@ module wrp_bank_read
       .gated_clk   (capture_clk)
     );
 
-    logic [127:0] stored;
+    // Bits 31:30 of each lane are spare, so only the 30 pixel bits are kept.
+    logic [3:0][29:0] stored;
+    logic [3:0][29:0] lanes;
+
+    for (genvar l = 0; l < 4; l++) begin : gen_lane
+      assign lanes[l] = sram_rdata[b][32 * l +: 30];
+    end
 
     always_ff @(posedge capture_clk) begin
-      stored <= sram_rdata[b];
+      stored <= lanes;
     end
 
     assign captured[b] = stored;
-    assign word[b] = fresh[b] ? sram_rdata[b] : captured[b];
+    assign word[b] = fresh[b] ? lanes : captured[b];
   end
 
   // ---------------------------------------------------------------------
@@ -308,7 +314,7 @@ module wrp_bank_read
       pixel[c] = '0;
       for (int b = 0; b < 4; b++) begin
         for (int l = 0; l < 4; l++) begin
-          pixel[c] = pixel[c] | ({30{(b_bank[c] == 2'(b)) & (b_lane[c] == 2'(l))}} & word[b][32 * l +: 30]);
+          pixel[c] = pixel[c] | ({30{(b_bank[c] == 2'(b)) & (b_lane[c] == 2'(l))}} & word[b][l]);
         end
       end
     end

@@ -49,14 +49,16 @@ module wrp_composite
     assign sum[lane] = inset_value[10*lane +: 10] * weight + periph_value[10*lane +: 10] * periph_weight;
   end
 
-  logic [17:0] sum_s1 [3];
+  logic [17:7] sum_s1 [3];
   logic        valid_s1;
   logic        sof_s1;
   logic        eol_s1;
   logic        eof_s1;
 
   always_ff @(posedge stage_clk) begin
-    sum_s1 <= sum;
+    for (int lane = 0; lane < 3; lane++) begin
+      sum_s1[lane] <= sum[lane][17:7];
+    end
   end
 
   always_ff @(posedge stage_clk) begin
@@ -74,10 +76,11 @@ module wrp_composite
   end
 
   // rounding
+  // Adding 128 never carries out of bits 6:0, so stage 1 keeps only bits 17:7.
   logic [29:0] rounded;
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_round
-    assign rounded[10*lane +: 10] = 10'((sum_s1[lane] + 18'd128) >> 8);
+    assign rounded[10*lane +: 10] = 10'((sum_s1[lane] + 11'd1) >> 1);
   end
 
   always_ff @(posedge stage_clk) begin

@@ -164,7 +164,7 @@ module wrp_coord_gen
   // stage 2: across the cell, and the inset window
   logic               stage2_clk;
   pixel_t             s2_pixel;
-  logic signed [19:0] s2_offset [4];
+  logic signed [19:7] s2_offset [4];
   logic signed [12:0] s2_inset_x;
   logic signed [12:0] s2_inset_y;
   logic               s2_inside;
@@ -202,7 +202,9 @@ module wrp_coord_gen
       s2_pixel <= s1_pixel;
       s2_inside <= in_window;
     end
-    s2_offset <= offset;
+    for (int q = 0; q < 4; q++) begin
+      s2_offset[q] <= offset[q][19:7];
+    end
     s2_inset_x <= inset_x;
     s2_inset_y <= inset_y;
   end
@@ -219,13 +221,14 @@ module wrp_coord_gen
   logic [16:0]        periph_cx;
   logic [16:0]        periph_cy;
 
+  // Adding 128 never carries out of bits 6:0, so stage 2 keeps only bits 19:7.
   for (genvar q = 0; q < 4; q++) begin : g_round
     // verilator lint_off UNUSEDSIGNAL
-    logic signed [19:0] rounded;
+    logic signed [12:0] rounded;
     // verilator lint_on UNUSEDSIGNAL
 
-    assign rounded = s2_offset[q] + 20'sd128;
-    assign shift[q] = rounded[19:8];
+    assign rounded = s2_offset[q] + 13'sd1;
+    assign shift[q] = rounded[12:1];
   end
 
   assign inset_sx = 20'(s2_inset_x) * 20'sd64 + 20'(shift[0]);

@@ -90,7 +90,7 @@ module wrp_tile_fetch
   logic [7:0] fill_tile_y [FILLS];
   logic [3:0] alloc_ptr;
   logic [3:0] issue_ptr;
-  logic [3:0] beat_ptr;
+  logic [2:0] beat_ptr;
   logic [3:0] head_ptr;
   logic [3:0] bank_ptr [4];
   logic [3:0] beat_index;
@@ -741,7 +741,7 @@ module wrp_tile_fetch
   assign beat_take = beat_valid & beat_ready;
   assign bank_write_valid = beat_take;
   assign bank_write_bank = beat_index[1:0];
-  assign bank_write_addr = {fill_slot[beat_ptr[2:0]], beat_index[3:2]};
+  assign bank_write_addr = {fill_slot[beat_ptr], beat_index[3:2]};
   assign bank_write_data = beat_data;
   assign bank_write_last = &beat_index[3:2];
 
@@ -780,7 +780,7 @@ module wrp_tile_fetch
     end else begin
       alloc_ptr <= alloc_ptr_next;
       issue_ptr <= issue_ptr + 4'(issue_take);
-      beat_ptr <= beat_ptr + 4'(beat_take & (&beat_index));
+      beat_ptr <= beat_ptr + 3'(beat_take & (&beat_index));
       head_ptr <= head_ptr_next;
       beat_index <= beat_index + 4'(beat_take);
       fill_idle <= alloc_ptr_next == head_ptr_next;
