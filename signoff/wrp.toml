@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth-layout/wrp.v"
+synth = "build/synth/wrp.v"
 def = "build/flow/results/asap7/wrp/base/6_final.def"
 gds = "build/flow/results/asap7/wrp/base/6_final.gds"
 
