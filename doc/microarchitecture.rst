@@ -65,14 +65,16 @@ unit                        advance cycles      output
 ``wrp_tile_fetch``          2                   ``tile_ref_t`` (compare, resolve)
 ``wrp_falloff``             2                   ``weight[8:0]``
 ``wrp_lookahead``           64                  all of the above, with ``pixel_t``
-``wrp_bank_read``           2                   ``footprint_t``
+``wrp_bank_read``           3                   ``footprint_t``, registered
 ``wrp_bilinear``            2                   ``valid``, ``rgb[29:0]``
 ``wrp_composite``           2                   ``pixel_t`` flags and ``data[29:0]``
 ``wrp_pix_out``             1                   the stream ports
 ==========================  ==================  =====================================
 
 The top delays ``pixel_t`` by 2 to meet the lookahead input, and the weight
-and ``pixel_t`` by 4 from the lookahead output to the compositor input.
+and the pixel flags by 5 from the lookahead output to the compositor input.
+The lookahead carries only the flags of ``pixel_t``, since no unit after
+the falloff uses the position.
 
 Tile fetch and bank read
 ------------------------
@@ -109,8 +111,9 @@ the pair.
 
 ``wrp_bank_read`` (one per layer) takes ``tail_ref`` and the write side,
 owns the four bank wrappers and the four write queues, and gives the
-``footprint_t`` of the pixel two advance cycles after it left the
-lookahead. A bank is written in a cycle in which it is not read.
+``footprint_t`` of the pixel three advance cycles after it left the
+lookahead: bank address, bank read and select, and a footprint register, so
+that the filter starts from flops. A bank is written in a cycle in which it is not read.
 
 Front end
 ---------
