@@ -49,7 +49,7 @@ module wrp_composite
     assign sum[lane] = inset_value[10*lane +: 10] * weight + periph_value[10*lane +: 10] * periph_weight;
   end
 
-  logic [17:7] sum_s1 [3];
+  logic [10:0] sum_s1 [3];
   logic        valid_s1;
   logic        sof_s1;
   logic        eol_s1;
@@ -76,7 +76,8 @@ module wrp_composite
   end
 
   // rounding
-  // Adding 128 never carries out of bits 6:0, so stage 1 keeps only bits 17:7.
+  // Adding 128 never carries out of bits 6:0, so stage 1 keeps only bits 17:7
+  // of the sum, in a register numbered from 0.
   logic [29:0] rounded;
 
   for (genvar lane = 0; lane < 3; lane++) begin : g_round

@@ -164,7 +164,7 @@ module wrp_coord_gen
   // stage 2: across the cell, and the inset window
   logic               stage2_clk;
   pixel_t             s2_pixel;
-  logic signed [19:7] s2_offset [4];
+  logic signed [12:0] s2_offset [4];
   logic signed [12:0] s2_inset_x;
   logic signed [12:0] s2_inset_y;
   logic               s2_inside;
@@ -221,7 +221,8 @@ module wrp_coord_gen
   logic [16:0]        periph_cx;
   logic [16:0]        periph_cy;
 
-  // Adding 128 never carries out of bits 6:0, so stage 2 keeps only bits 19:7.
+  // Adding 128 never carries out of bits 6:0, so stage 2 keeps only bits 19:7
+  // of the offset, in a register numbered from 0.
   for (genvar q = 0; q < 4; q++) begin : g_round
     // verilator lint_off UNUSEDSIGNAL
     logic signed [12:0] rounded;
