@@ -133,9 +133,12 @@ finish: route
 CLOCK_DB ?= $(STAGES)/6_final.odb
 CLOCK_SPEF ?= $(STAGES)/6_final.spef
 CLOCK_SLEW_LIMIT ?= 60
+CLOCK_SKEW_LIMIT ?= 100
+CLOCK_INSERTION_LIMIT ?= 400
 clock-report: $(CLOCK_DB)
 	STAGE_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF))) \
-	  CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) FLOW_CONSTRAINTS=$(abspath constraints/wrp_func.sdc) \
+	  CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) FLOW_CONSTRAINTS=$(abspath constraints/wrp_func.sdc) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report
 
 # The whole sign-off on the final layout, then the project's own checks on it.
@@ -148,4 +151,13 @@ signoff: finish
 	$(MAKE) --no-print-directory check-scan SCAN_PLACED=$(STAGES)/6_final.odb SCAN_WORK=build/checks/scan-final || status=1; \
 	$(MAKE) --no-print-directory check-reset || status=1; \
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=build/signoff-full/layout/final.v || status=1; \
+	scripts/check_fails.sh final || status=1; \
 	exit $$status
+
+# each own check on a bad input, expected to fail
+check-fails:
+	scripts/check_fails.sh final
+
+.PHONY: check-fails
+
+include flow/handoff.mk

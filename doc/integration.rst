@@ -60,6 +60,40 @@ flight while it is low, and the consumer must clear its credit state, since
 the block's credit counter restarts at 16. Before a planned reset, software
 clears ``CTRL.RUN`` and waits for ``STATUS.IDLE``.
 
+Clock tree
+----------
+
+Each clock has its own tree inside the macro, from its pin on the left
+edge. The chip sees the insertion delay below as the latency from the pin
+to the registers, and balances its own tree against it. ``make
+clock-report`` measures the trees on the final layout at every corner, and
+fails when a figure exceeds its budget.
+
+==========================  ========  ====================================================
+figure                      budget    reason
+==========================  ========  ====================================================
+insertion delay, latest     400 ps    under half a ``clk`` period, so that the chip can
+                                      balance the macro against its neighbours
+skew, latest less earliest  100 ps    about 11% of the ``clk`` period, which bounds what
+                                      timing repair after the tree has to absorb
+clock-pin slew              60 ps     the ASAP7 cells' limit
+==========================  ========  ====================================================
+
+=====  =======  ============  ==========  =========
+clock  corner   earliest, ps  latest, ps  skew, ps
+=====  =======  ============  ==========  =========
+clk    SS       241.6         322.4       80.8
+clk    TT       179.4         238.6       59.1
+clk    FF       143.7         191.3       47.7
+pclk   SS       106.4         132.6       26.2
+pclk   TT        76.2          96.3       20.1
+pclk   FF        59.4          75.8       16.3
+=====  =======  ============  ==========  =========
+
+The figures come from the layout of the last whole sign-off run (see the
+README). The SRAMs hang on the register tree, so their clock pins count in
+the same spread.
+
 Port timing
 -----------
 

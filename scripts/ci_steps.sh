@@ -31,18 +31,19 @@ step() {
   fi
 }
 
-# function: lock, design, bench and mutants; the model's own tests
-step signoff-function signoff run signoff/wrp.toml --only lock,design,bench,mutants --out build/signoff-ci
+# function: lock, design, bench, coverage and mutants; the model's own tests
+step signoff-function signoff run signoff/wrp.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 step model python3 -m pytest -q tests/model
 
 # synthesis and the layout flow through placement, with its checks
 step flow make ci-flow
 step place make place
 step floorplan make check-floorplan
-step floorplan-check-fails make check-floorplan-fails
 
-# scan shift through every chain, outputs after reset, SLVT share
+# scan shift through every chain, outputs after reset, SLVT share, and each
+# own check on a bad input
 step own-checks make own-checks
+step check-fails scripts/check_fails.sh placed
 
 # equivalence of the placed netlist, and the early sign-off of the placed design
 step equivalence make equiv-placed

@@ -4,6 +4,8 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 
 set limit $::env(CLOCK_SLEW_LIMIT)
+set skew_limit $::env(CLOCK_SKEW_LIMIT)
+set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
 set judged [expr {[info exists ::env(CLOCK_SLEW_CORNERS)] ? $::env(CLOCK_SLEW_CORNERS) : "slow typical fast"}]
 set clocks {clk pclk}
 
@@ -74,7 +76,9 @@ foreach clock $clocks {
   foreach corner {slow typical fast} {
     with_output_to_variable text {report_clock_latency -clock $clock -corner $corner}
     puts $text
-    regexp {\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n\s*([-0-9.]+) skew} $text -> early late skew
+    if {![regexp {\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n\s*([-0-9.]+) skew} $text -> early late skew]} {
+      utl::error FLW 803 "No latency and skew of $clock at $corner in the report."
+    }
     lappend rows [list $clock $corner $early $late $skew]
   }
 }
@@ -112,11 +116,24 @@ foreach clock $clocks {
   }
 }
 
+# Skew and insertion delay against their budgets, at every corner
 puts ""
 puts [format "%-5s %-8s %9s %9s %9s" clock corner "early ps" "late ps" "skew ps"]
 foreach row $rows {
   puts [format "%-5s %-8s %9.1f %9.1f %9.1f" {*}$row]
 }
+foreach row $rows {
+  lassign $row clock corner early late skew
+  if {$skew > $skew_limit} {
+    puts [format "FAIL skew %s %s: %.1f ps over %.1f ps" $clock $corner $skew $skew_limit]
+    incr failures
+  }
+  if {$late > $insertion_limit} {
+    puts [format "FAIL insertion delay %s %s: %.1f ps over %.1f ps" $clock $corner $late $insertion_limit]
+    incr failures
+  }
+}
+puts "skew limit $skew_limit ps, insertion delay limit $insertion_limit ps at every corner"
 puts ""
 puts [format "%-5s %-8s %6s %10s %5s  %s" clock corner pins "slew ps" over "worst pin"]
 foreach row $slews {
@@ -126,6 +143,6 @@ foreach row $slews {
 puts "limit $limit ps at [join $judged {, }]"
 
 if {$failures > 0} {
-  utl::error FLW 801 "$failures clock pins over the slew limit of $limit ps."
+  utl::error FLW 801 "$failures clock figures over their limits."
 }
-utl::info FLW 802 "Every clock pin is within the slew limit of $limit ps."
+utl::info FLW 802 "Skew, insertion delay and clock-pin slew are within their limits."
