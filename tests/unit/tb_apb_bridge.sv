@@ -216,22 +216,45 @@ module tb_apb_bridge;
 
   localparam logic [11:0] MESH_BASE0 = 12'h020;
 
+  // FALLOFF[i] is listed for i below the documented depth, and the rest of
+  // 0x200..0x3FC is unlisted
+  localparam int TABLE_DEPTH = 32;
+  localparam int TABLE_SPAN = 128;
+
   // normal traffic against a model of the shadow registers and the table
   logic [31:0] shadow [12];
-  logic [8:0]  table_model [64];
+  logic [8:0]  table_model [TABLE_DEPTH];
   localparam logic [31:0] MASK [12] = '{
     32'h07FF_003F, 32'h07FF_07FF, 32'h0000_FFFF, 32'h0000_001F,
     32'hFFFF_FE00, 32'hFFFF_FE00, 32'hFFFF_FE00, 32'hFFFF_FE00,
     32'hFFFF_FF00, 32'h0000_01FF, 32'hFFFF_FF00, 32'h0000_01FF
   };
 
+  // an unlisted table address is refused, reads 0 and leaves the table as it was
+  task automatic expect_table_refused(bit write, int index);
+    logic [11:0] address;
+    int          alias_index;
+    logic [31:0] data;
+    address = 12'(12'h200 + 4 * index);
+    alias_index = index % TABLE_DEPTH;
+
+    // a value that the entry of the same low address bits does not hold
+    data = (table_model[alias_index] == 9'd0) ? 32'd1 : 32'd0;
+    apb(write, address, data, rdata, error, aborted);
+    if (aborted || !error) fail($sformatf("%s of unlisted %h accepted", write ? "write" : "read", address));
+    if (rdata != 0) fail($sformatf("refused read of %h returned %h", address, rdata));
+
+    expect_ok(1'b0, 12'(12'h200 + 4 * alias_index), 32'd0);
+    if (rdata != {23'd0, table_model[alias_index]}) fail($sformatf("refused write to %h changed FALLOFF[%0d]", address, alias_index));
+  endtask
+
   task automatic traffic(int count);
     for (int n = 0; n < count; n++) begin
       int kind;
       int index;
       logic [31:0] data;
-      kind = $urandom_range(5);
-      index = (kind < 2) ? $urandom_range(11) : $urandom_range(63);
+      kind = $urandom_range(7);
+      index = (kind < 2) ? $urandom_range(11) : $urandom_range(TABLE_DEPTH - 1);
       data = $urandom;
       case (kind)
         0: begin
@@ -255,6 +278,7 @@ module tb_apb_bridge;
           apb(1'b1, 12'h008, data, rdata, error, aborted);
           if (!error) fail("write of FRAME_COUNT accepted");
         end
+        5, 6: expect_table_refused(kind == 5, $urandom_range(TABLE_DEPTH, TABLE_SPAN - 1));
         default: begin
           apb(1'b0, 12'h100, 32'd0, rdata, error, aborted);
           if (!error || rdata != 0) fail("unlisted read accepted");
@@ -322,7 +346,7 @@ module tb_apb_bridge;
     watch = 1'b0;
     if (core_reset) begin
       for (int r = 0; r < 12; r++) shadow[r] = '0;
-      for (int i = 0; i < 64; i++) table_model[i] = '0;
+      for (int i = 0; i < TABLE_DEPTH; i++) table_model[i] = '0;
     end else begin
       shadow[4] = {rdata[31:9], 9'd0};
     end
@@ -333,7 +357,7 @@ module tb_apb_bridge;
     int trials;
     strict_first_cycle = (3 * clk_period < pclk_period);
     for (int r = 0; r < 12; r++) shadow[r] = '0;
-    for (int i = 0; i < 64; i++) table_model[i] = '0;
+    for (int i = 0; i < TABLE_DEPTH; i++) table_model[i] = '0;
 
     // both resets together from a random start state, at their minimum lengths
     #(64 * clk_period + 8 * pclk_period + $urandom_range(pclk_period));
@@ -349,6 +373,12 @@ module tb_apb_bridge;
 
     // first access right after the resets, then ordinary traffic
     traffic(300);
+
+    // every unlisted table address, written and read
+    for (int i = TABLE_DEPTH; i < TABLE_SPAN; i++) begin
+      expect_table_refused(1'b1, i);
+      expect_table_refused(1'b0, i);
+    end
 
     // commit refuses shadowed writes until the copy
     expect_ok(1'b1, 12'h000, 32'h3);
