@@ -125,3 +125,81 @@ Nine chains: ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk`` and
 high at 100 MHz. The scan flops of ASAP7 have only an inverted output, so
 the chains invert along their length. ``scan_en`` is held low in function
 mode; the SRAMs are neither read nor written while it is high.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block into
+``build/handoff/``. It takes the flow's final database as it stands and
+never runs a layout stage, so the views always match the last routed
+layout. The whole set takes about 20 seconds.
+
+======================  ================================  ================================================
+view                    file                              how it is built
+======================  ================================  ================================================
+layout                  ``wrp.gds``                       copy of the flow's final GDS
+abstract                ``wrp.lef``                       the place-and-route tool's abstract with every
+                                                          layer blocked, cut to the L by
+                                                          ``scripts/handoff_lef.py``
+technology LEF          ``asap7_tech_overlap.lef``        the platform's technology LEF with its OVERLAP
+                                                          layer enabled
+timing, SS, TT and FF   ``wrp_ss.lib``, ``wrp_tt.lib``,   ``write_timing_model``, one session for each
+                        ``wrp_ff.lib``                    corner (``flow/scripts/handoff_timing.tcl``)
+netlist                 ``wrp.v``                         copy of the flow's final netlist
+netlist with supplies   ``wrp_pg.v``                      the same cells with ``VDD`` and ``VSS``
+                                                          connected (``write_verilog -include_pwr_gnd``)
+parasitics              ``wrp.spef``                      copy of the flow's final SPEF
+constraints             ``wrp_func.sdc``,                 copies of the function and shift modes
+                        ``wrp_shift.sdc``
+======================  ================================  ================================================
+
+The abstract covers the whole L. Every layer from the implants to ``Pad``
+is blocked over it, and the pins stay where the layout put them, on the
+edges listed under Outline. The tool writes the bounding square, so the
+notch is cut out of each obstruction afterwards, and the two rectangles of
+the L are added on the OVERLAP layer to tell the chip's placer that the
+notch is free. A reader drops OVERLAP rectangles, with only a warning,
+unless its technology LEF defines a layer of type OVERLAP. The platform's
+LEF has that layer commented out, and the hand-off carries a copy with the
+layer enabled.
+
+The timing models describe the function mode at the three library sets of
+the platform: SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
+Each is written in a session that loads only its own corner, so that no
+figure of a slower corner can enter a faster model. With the SS and FF
+libraries loaded together, the FF model took the SS minimum period (861 ps
+for 512 ps). The final SPEF is read for each. The constraints are
+``wrp_func.sdc`` less its ``set_driving_cell`` line, which
+``scripts/handoff_sdc.py`` takes out, so that no driver of the clock port
+is counted into the arcs. The chip gives the real drive. Note that the
+models keep the mode's derates (5%, and 10% on the SRAM arcs), so the chip
+should not derate the macro's arcs again. The SRAMs have a typical view
+only, which the models use at every corner.
+
+For example, with 4 fF on the pin and a clock slew of 0 ps:
+
+================  ========  ========  ========
+clock to output   SS, ps    TT, ps    FF, ps
+================  ========  ========  ========
+``axi_arvalid``   462.1     325.0     247.6
+``pix_valid``     504.7     355.3     272.1
+``apb_pready``    247.7     171.3     128.2
+================  ========  ========  ========
+
+The SPEF comes from the flow's single extraction and serves every corner.
+Both SDC files source the sign-off helper (``/opt/signoff/sdc.tcl``) for
+the port budgets at the mean clock arrival. The netlists leave out fill,
+tap and decap cells. The SRAMs of the platform have no layout, so their
+cells are empty in the GDS.
+
+``make check-handoff`` holds the views to the layout. The LEF's size must
+equal the die of the final DEF. No pin, obstruction or OVERLAP rectangle
+may enter the notch, and the OVERLAP rectangles and each blocked layer must
+cover exactly the L. Every port of both netlists must have a LEF pin and a
+pin of each timing model. Each model must carry the conditions of the
+platform's library for its corner, and the clock-to-output of every output
+and the minimum period of each clock must fall from SS to TT to FF. The
+check also reads the abstract into the place-and-route tool with the
+technology LEF above and fails if the OVERLAP rectangles are lost. ``make
+check-handoff-fails`` moves one M4 obstruction into the notch and expects
+the check to fail.
