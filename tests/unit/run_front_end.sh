@@ -29,5 +29,7 @@ run_bench lookahead_tb rtl/wrp_lookahead.sv
 run_bench axi_rd_tb rtl/wrp_axi_rd.sv
 run_bench mesh_blend_tb rtl/wrp_mesh_blend.sv
 run_bench coord_gen_tb rtl/wrp_raster.sv rtl/wrp_coord_gen.sv rtl/wrp_sram_256x64.sv macros/fakeram_256x64.v
+run_bench tile_fetch_tb rtl/wrp_tile_fetch.sv rtl/wrp_bank_read.sv rtl/wrp_bank_queue.sv rtl/wrp_sram_256x128.sv \
+  macros/fakeram_256x128.v
 
 exit $status
