@@ -141,7 +141,8 @@ clock-report: $(CLOCK_DB)
 	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) FLOW_CONSTRAINTS=$(abspath constraints/wrp_func.sdc) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report
 
-# The whole sign-off on the final layout, then the project's own checks on it.
+# The whole sign-off on the final layout, then the project's own checks and
+# the hand-off views.
 # The sign-off run takes about 36 GB: run nothing else large beside it.
 signoff: finish
 	status=0; \
@@ -152,6 +153,7 @@ signoff: finish
 	$(MAKE) --no-print-directory check-reset || status=1; \
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=build/signoff-full/layout/final.v || status=1; \
 	scripts/check_fails.sh final || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff check-handoff-fails || status=1; \
 	exit $$status
 
 # each own check on a bad input, expected to fail
