@@ -29,8 +29,9 @@ Pins are on M4 (vertical edges) and M5 (horizontal edges). Signal routing
 inside the macro uses M2 to M7 (M1 only inside the cells). M8 and M9 carry the power mesh, which the
 chip's grid joins from above.
 
-The outline is set by the design's size and will be fixed at RTL freeze;
-until then these figures follow the latest placement (see ``runs/``).
+The outline was sized from the synthesized netlist for a utilization of 54%
+and is fixed since RTL freeze (see the specification, RTL freeze and
+outline). The L covers 49,552.2 um2 of its 66,069.6 um2 bounding box.
 
 Supplies
 --------

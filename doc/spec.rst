@@ -541,3 +541,36 @@ others                 177     total                  66,722
 The tag arrays, the lookahead and the bank write queues, which the
 performance model sized, hold two thirds of the cells. The size check of
 the sign-off allows 1.5 times the limits' ceiling of 100,000.
+
+RTL freeze and outline
+----------------------
+
+The RTL froze at commit ``e4c02d7``, once the first whole sign-off run on
+the routed layout had passed every check of the RTL and its netlists. The
+files of ``rtl/`` and ``macros/`` and the design's file list in
+``design.json`` stay as they are at that commit. A later change needs a
+reason from a sign-off report, a review finding or a failing test, and
+that reason is recorded in the design review document and in the commit
+that makes the change. The testbench, the model and the layout scripts are
+not frozen.
+
+The outline was fixed at the same point. The floorplan script sizes a
+square core of side C, less its upper-right quarter, so that the cells
+with their scan flops, the taps and the macros fill 54% of the L. With
+13,237 um2 of cells and 11,938 um2 of macros this gave C = 252.72 um,
+rounded up to a multiple of 2.16 um, and the flow settings now hold that
+side (``CORE_SIDE``).
+
+=========================  ===========================================
+figure                     value
+=========================  ===========================================
+bounding box (die)         257.04 um by 257.04 um, 66,069.6 um2
+notch (upper right)        128.52 um by 128.52 um
+die, L                     49,552.2 um2
+core                       2.16 um inside every edge of the L
+core, L                    47,350.0 um2 (252.72 um square less
+                           128.52 um square)
+utilization of the L core  54.5% after placement (53.6% before
+                           placement, taps counted)
+=========================  ===========================================
+

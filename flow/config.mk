@@ -26,10 +26,12 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 
-# The first outline is the trial square. floorplan.tcl replaces it with the L
-# sized from the netlist.
+# The first outline is the trial square. floorplan.tcl replaces it with the L,
+# whose core side was sized from the netlist for 54% and is fixed since RTL
+# freeze.
 export DIE_AREA = 0 0 234.32 234.32
 export CORE_AREA = 2.16 2.16 232.16 232.16
+export CORE_SIDE = 252.72
 
 # floorplan
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
