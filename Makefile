@@ -144,9 +144,12 @@ clock-report: $(CLOCK_DB)
 # The whole sign-off on the final layout, then the project's own checks and
 # the hand-off views.
 # The sign-off run takes about 36 GB: run nothing else large beside it.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the figures.
+SIGNOFF_ARGS ?=
 signoff: finish
 	status=0; \
-	signoff run signoff/wrp.toml --out build/signoff-full || status=1; \
+	signoff run signoff/wrp.toml --out build/signoff-full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(STAGES)/3_place.def || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory check-scan SCAN_PLACED=$(STAGES)/6_final.odb SCAN_WORK=build/checks/scan-final || status=1; \
