@@ -520,22 +520,22 @@ The first synthesis of the whole design, with a falloff table of 64
 entries, counted 67,912 cells. The plan's estimate was about 62,000, and
 the statement of work's about 50,000. The table depth moves the count by
 about 1,200 cells between 64 and 32 entries, so 32 entries, the smallest
-depth accepted, bring the block nearest 50,000. With 32 entries and the
-registered footprint, synthesis at the SS corner gives 66,722 cells
-(21,814 registers, 23,329 um2 with the SRAMs), by unit:
+depth accepted, bring the block nearest 50,000. The frozen RTL, with 32
+entries and the registered footprint, synthesizes at the SS corner to
+66,664 cells with the nine SRAMs (21,814 registers, 23,342 um2), by unit:
 
 =====================  ======  =====================  ======
 unit                   cells   unit                   cells
 =====================  ======  =====================  ======
-``u_inset_fetch``      11,260  ``u_periph_fetch``     11,236
-``u_lookahead``        10,832  ``u_periph_read``      7,026
-``u_inset_read``       6,896   ``u_mesh``             3,616
-``u_coord``            3,556   ``u_inset_filter``     2,227
-``u_regs``             2,181   ``u_periph_filter``    2,158
-``u_falloff``          1,768   ``u_composite``        1,641
-``u_axi``              818     ``wrp`` (top)          749
-``u_raster``           362     ``u_apb``              219
-others                 177     total                  66,722
+``u_periph_fetch``     11,378  ``u_inset_fetch``      11,340
+``u_lookahead``        10,921  ``u_inset_read``       6,892
+``u_periph_read``      6,892   ``u_coord``            3,939
+``u_mesh``             3,541   ``u_regs``             2,136
+``u_inset_filter``     2,120   ``u_periph_filter``    2,089
+``u_falloff``          1,575   ``u_composite``        1,516
+``u_axi``              814     ``wrp`` (top)          752
+``u_raster``           362     ``u_apb``              220
+others                 177     total                  66,664
 =====================  ======  =====================  ======
 
 The tag arrays, the lookahead and the bank write queues, which the
