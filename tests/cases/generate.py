@@ -201,6 +201,54 @@ def random_frames(rng, mesh_space, kinds, ignored_bits=False):
     return frames
 
 
+def random_large_frames(rng, mesh_space, pixels=40000):
+    """One to three random frames of up to 20 cells and 200 lines, within a pixel budget."""
+    count = rng.randint(1, 3)
+    slots = rng.sample(range(MESH_SLOTS), 4 * count)
+    frames = []
+    for n in range(count):
+        cells = rng.randint(2, 20)
+        height = rng.randint(8, max(9, min(200, pixels // (32 * cells))))
+        rows = ((height - 1) >> 5) + 2
+        bases = []
+        for slot in slots[4 * n:4 * n + 4]:
+            base = slot_base(slot, rng.randint(0, 60))
+            mesh_space.put(base, rows, smooth_mesh(rng))
+            bases.append(base)
+        width = 32 * cells
+        gaze = (rng.randint(-100, width + 100) % 2048, rng.randint(-100, height + 300) % 2048)
+        frames.append(registers(cells, height, gaze, (rng.randrange(256), rng.randrange(256)),
+                                rng.randint(8, 12), bases, random_image(rng), random_image(rng),
+                                random_table(rng)))
+        pixels -= width * height
+        if pixels < 3000:
+            break
+    return frames
+
+
+def wrap_frame(mesh_space, slot):
+    """A frame of 1,920 x 8 whose line wraps read periphery bank 1 for up to 27 cycles in a row.
+
+    The periphery's source column ends each line at 959 and starts the next
+    one at 3, moving by 3/8 of a pixel per pixel at both ends, so word parity
+    1 is read from 13 pixels before the end of a line to 14 pixels into the
+    next one. The tiles of a 1,920-pixel line do not fit the cache, so fill
+    beats stream meanwhile and the bank's write queue fills up.
+    """
+    cells = 60
+    height = 8
+    rows = ((height - 1) >> 5) + 2
+
+    def vertex(c, r):
+        return 0, 0, {0: 96, 1: -32, cells - 1: 128}.get(c, 0), 0
+
+    base = slot_base(slot)
+    mesh_space.put(base, rows, vertex)
+    check_bounds(mesh_space, base, rows)
+    return registers(cells, height, (2000, 2000), (0, 0), REFERENCE_SHIFT, [base] * 4,
+                     (0x2A00_0000, 64), (0x4A00_0000, 128), reference_table())
+
+
 # case files
 
 def write_words(path, words, digits):
@@ -287,10 +335,15 @@ def reference_case():
     assert clamps == [0]
 
 
-def random_case(name, seed, kinds, ignored_bits):
+def random_case(name, seed, kinds, ignored_bits, large_seed=None, wrap=False):
     rng = random.Random(seed)
     mesh_space = MeshSpace()
     frames = random_frames(rng, mesh_space, kinds, ignored_bits)
+    if large_seed is not None:
+        frames = random_large_frames(random.Random(large_seed), mesh_space) + frames
+    if wrap:
+        used = {(index << 4) // MESH_SLOT for index in mesh_space.beats}
+        frames.append(wrap_frame(mesh_space, min(set(range(MESH_SLOTS)) - used)))
     clamps = write_case(name, frames, mesh_space)
     assert not any(clamps)
 
@@ -407,8 +460,8 @@ def capacity_case():
 
 def main():
     reference_case()
-    random_case("random1", 1, ("inside", "edge", "near outside"), ignored_bits=False)
-    random_case("random2", 2, ("corner", "far outside", "inside"), ignored_bits=True)
+    random_case("random1", 1, ("inside", "edge", "near outside"), ignored_bits=False, large_seed=127)
+    random_case("random2", 2, ("corner", "far outside", "inside"), ignored_bits=True, wrap=True)
     back_to_back_case()
     gradient_case()
     small_case()
