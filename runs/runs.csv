@@ -15,3 +15,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 014,014-whole-signoff.rst,GDS and whole sign-off,25.5,0.0,8.4,,0,15096
 015,015-clean-rebuild-signoff.rst,GDS and whole sign-off (make signoff),31.4,0.0,8.1,1,0,15128
 016,016-signoff-pass.rst,GDS and whole sign-off (make signoff),31.4,0.0,8.1,1,0,15128
+017,017-signoff-confirmed.rst,GDS and whole sign-off (make signoff),31.4,0.0,8.1,1,0,15128
