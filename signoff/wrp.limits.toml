@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                     # ceiling: twice the planned 50,000
+cells = 100000                     # ceiling: twice the estimate of 50,000
 
 [limits]
 ir_drop_pct = 3
@@ -75,3 +75,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_window_cycles"
 max = 27306
+
+# outline fixed at RTL freeze: a 257.04 um square bounding box, whose L-shaped
+# core the cells, taps and macros fill to 54%
+[[goal]]
+figure = "die_area_um2"
+max = 66070
