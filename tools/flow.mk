@@ -65,7 +65,8 @@ EQUIV_FILL = sed -e 's|@TOP@|$(SYNTH_TOP)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|' 
 
 # The stage hints fit the synthesized netlist alone, so a netlist of the layout
 # is proved in two steps: the RTL against the synthesized netlist, then that
-# netlist against the layout's, register by register.
+# netlist against the layout's, register by register. The layout's spare
+# cells have no partner and are taken off its copy.
 equiv: $(EQUIV_SYNTH) $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
@@ -82,6 +83,7 @@ ifneq ($(abspath $(EQUIV_NETLIST)),$(abspath $(EQUIV_SYNTH)))
 	mkdir -p $(EQUIV_DIR)/layout/in
 	cp $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/in/ref.v.boxes $(EQUIV_DIR)/layout/in/
 	tclsh tools/remove_ports.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/layout/in/layout.v $(SYNTH_TOP) $(EQUIV_REMOVED)
+	tclsh tools/remove_spares.tcl $(EQUIV_DIR)/layout/in/layout.v $(EQUIV_DIR)/layout/in/layout.v
 	$(EQUIV_FILL) tools/equiv_layout.yaml.in > $(EQUIV_DIR)/layout/job.yaml
 	cd $$(realpath $(EQUIV_DIR)/layout) && $(EQCHECK) --config job.yaml
 endif
