@@ -50,7 +50,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scripts/global_place_skip_io.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_enable.tcl
 
 # run
@@ -65,7 +65,8 @@ include $(FLOW_DIR)/cts.mk $(FLOW_DIR)/route.mk $(FLOW_DIR)/finish.mk
 STAGE_DIR = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
 $(STAGE_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(FLOW_DIR)/scripts/floorplan.tcl \
   $(FLOW_DIR)/scripts/scan_replace.tcl
-$(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scripts/scan_stitch.tcl
+$(STAGE_DIR)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scripts/global_place_skip_io.tcl \
+  $(FLOW_DIR)/scripts/spare_cells.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl
 $(STAGE_DIR)/3_3_place_gp.odb: $(FLOW_DIR)/scripts/scan_enable.tcl
 $(STAGE_DIR)/5_1_grt.odb: $(FLOW_DIR)/route.mk
 $(STAGE_DIR)/6_1_fill.odb: $(FLOW_DIR)/finish.mk $(FLOW_DIR)/scripts/final_rc.tcl
