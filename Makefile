@@ -114,7 +114,7 @@ $(STAGES)/3_place.odb: flow-tool $(STAGES)/1_2_yosys.v $(STAGES)/1_2_yosys.sdc
 	$(ORFS) place
 
 $(STAGES)/4_1_cts.odb: $(STAGES)/3_place.odb flow/cts.mk flow/scripts/cts.tcl flow/scripts/post_cts.tcl \
-  constraints/wrp_flow.sdc
+  constraints/wrp_flow.sdc flow/scripts/scan_order.tcl
 	rm -f $@ $(STAGES)/4_cts.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
 	test -f $@
@@ -140,6 +140,17 @@ clock-report: $(CLOCK_DB)
 	  CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) FLOW_CONSTRAINTS=$(abspath constraints/wrp_func.sdc) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report
+
+# hold buffers by kind of path, and the clock arrival difference and distance
+# between scan chain neighbours, at the fast corner
+HOLD_DB ?= $(STAGES)/6_final.odb
+HOLD_SPEF ?= $(STAGES)/6_final.spef
+hold-report: $(HOLD_DB)
+	STAGE_DB=$(abspath $(HOLD_DB)) HOLD_SPEF=$(if $(HOLD_SPEF),$(abspath $(HOLD_SPEF))) \
+	  FLOW_CONSTRAINTS=$(abspath constraints/wrp_flow.sdc) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_report.tcl RUN_LOG_NAME_STEM=6_hold_report
+
+.PHONY: hold-report
 
 # The whole sign-off on the final layout, then the project's own checks and
 # the hand-off views.

@@ -27,6 +27,9 @@ while {[llength $nets] > 0} {
 }
 utl::info FLW 711 "scan_en tree of $kept buffers kept out of repair."
 
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
 repair_timing_helper -setup
 repair_timing_helper -hold
 
