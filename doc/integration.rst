@@ -127,80 +127,436 @@ high at 100 MHz. The scan flops of ASAP7 have only an inverted output, so
 the chains invert along their length. ``scan_en`` is held low in function
 mode; the SRAMs are neither read nor written while it is high.
 
+The chains also carry the 93 spare flops (see Spare cells). They are
+stitched with the other ``clk`` flops, by location, so the eight ``clk``
+chains hold 2,727 or 2,728 flops each and stay balanced to one flop. The
+``pclk`` chain keeps its 87. A change that puts a spare flop to use
+connects its ``D`` and adds loads to its ``QN``, and leaves ``SI``, ``SE``
+and the link from ``QN`` to the next flop as they are, so the chain stays
+whole.
+
+Spare cells
+-----------
+
+The macro carries 825 spare cells for metal-only changes, about 1% of the
+80,292 cells of the placed design. They stand in 24 groups and are found by
+name: every spare is an instance ``spare_<group>_<kind>_<n>``, for example
+``spare_regs_nand2_3``, and its tie nets are ``spare_<group>_low_<n>``.
+``flow/scripts/spare_cells.tcl`` places them right after the first global
+placement, fixed, so that global placement and legalization work around
+them, and the scan stitching that follows takes their flops onto the
+chains.
+
+Each group has a fixed mix. The library has no 2:1 multiplexer, so a mux
+is built from an AO22 and one of the group's inverters on the select. The
+flops are the scan flop that most of the design's flops use.
+
+=========  ========================  ===============  ==========
+kind       cell                      data-flow group  area group
+=========  ========================  ===============  ==========
+``inv``    ``INVx2_ASAP7_75t_R``     8                6
+``buf``    ``BUFx2_ASAP7_75t_R``     4                3
+``nand2``  ``NAND2x1_ASAP7_75t_R``   6                4
+``nor2``   ``NOR2x1_ASAP7_75t_R``    6                4
+``ao21``   ``AO21x1_ASAP7_75t_R``    4                2
+``ao22``   ``AO22x1_ASAP7_75t_R``    4                3
+``flop``   ``SDFHx1_ASAP7_75t_R``    6                3
+``tielo``  ``TIELOx1_ASAP7_75t_R``   6                4
+``tiehi``  ``TIEHIx1_ASAP7_75t_R``   1                1
+total                                45               30
+=========  ========================  ===============  ==========
+
+Every input of a spare gate and the ``D`` of every spare flop is tied to a
+tie-low cell of its own group, at most 12 pins to one, so every spare
+output sits at a constant and nothing toggles. Gate outputs are left open.
+The tie-high cell has no load and is there for a change that needs a
+constant one. The gates, the tie cells and the tie nets are dont_touch, so
+that no repair step resizes or removes them, and a change must clear that
+on whatever it reconnects. The flops are not dont_touch, because the clock
+tree builder has to reconnect their clock pins. A spare flop is clocked
+from the net of the ``clk`` port itself, ahead of every clock gate, and
+shifts on ``scan_en``. In function mode it holds 0 from the first clock
+edge on.
+
+Seven data-flow groups stand where a functional change is most likely: at
+the centroid of the cells of the two fetch units, the two filters, the
+compositor and the register file in the first global placement, and at
+the inner corner of the L, beside the pixel output, the credit counter and
+the ``advance`` source. A group that cannot stand at its point goes to the
+nearest free sites. The other 17 groups spread the spares evenly. Each is
+put at the free point that lies farthest from every group before it, so
+that no point on a row clear of the pin edges is more than 32.1 um from a
+group. No group stands within 10 um of a macro's pin edge. The rows in
+front of the SRAM pins hold the capture flops and about five hold buffers
+on every input, and 10 um is half the channel between two facing banks,
+so no spare enters a channel either. A change inside a channel draws on
+the groups beyond the banks, and the far end of a channel lies up to 92 um
+from the nearest group.
+
+A data-flow group spans six rows and an area group four, each about 3 um
+wide. The groups stand at these points after placement (the lower left
+corner of the die is the origin):
+
+=================  ================  =============================================
+group              centre, um        placed by
+=================  ================  =============================================
+``inset_fetch``    (69.2, 25.9)      centroid of ``u_inset_fetch``
+``periph_fetch``   (53.2, 125.3)     centroid of ``u_periph_fetch``
+``inset_filter``   (99.2, 157.7)     centroid of ``u_inset_filter``
+``periph_filter``  (143.8, 51.8)     centroid of ``u_periph_filter``, which lies in
+                                     the channel between periphery banks 0 and 1,
+                                     so 31 um to the left, beside bank 0
+``composite``      (173.2, 116.6)    centroid of ``u_composite``
+``regs``           (15.2, 88.6)      centroid of ``u_regs``
+``corner``         (127.2, 125.3)    inner corner of the L
+``area01``         (124.3, 252.7)    spread
+``area02``         (253.2, 90.7)     spread
+``area03``         (5.2, 4.3)        spread
+``area04``         (5.2, 166.3)      spread
+``area05``         (89.8, 79.9)      spread
+``area06``         (119.2, 4.3)      spread
+``area07``         (124.3, 200.9)    spread
+``area08``         (221.2, 125.3)    spread
+``area09``         (27.2, 45.4)      spread
+``area10``         (57.2, 166.3)     spread
+``area11``         (9.2, 127.4)      spread
+``area12``         (105.8, 41.0)     spread
+``area13``         (203.2, 90.7)     spread
+``area14``         (145.2, 90.7)     spread
+``area15``         (91.2, 116.6)     spread
+``area16``         (41.2, 4.3)       spread
+``area17``         (47.2, 92.9)      spread
+=================  ================  =============================================
+
+The points follow the placement, so a new netlist moves them. The log of
+the first global placement lists each group with its cells and point.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the routed block into
 ``build/handoff/``. It takes the flow's final database as it stands and
 never runs a layout stage, so the views always match the last routed
-layout. The whole set takes about 20 seconds.
+layout. The whole set takes about 30 seconds.
 
-======================  ================================  ================================================
-view                    file                              how it is built
-======================  ================================  ================================================
-layout                  ``wrp.gds``                       copy of the flow's final GDS
-abstract                ``wrp.lef``                       the place-and-route tool's abstract with every
-                                                          layer blocked, cut to the L by
-                                                          ``scripts/handoff_lef.py``
-technology LEF          ``asap7_tech_overlap.lef``        the platform's technology LEF with its OVERLAP
-                                                          layer enabled
-timing, SS, TT and FF   ``wrp_ss.lib``, ``wrp_tt.lib``,   ``write_timing_model``, one session for each
-                        ``wrp_ff.lib``                    corner (``flow/scripts/handoff_timing.tcl``)
-netlist                 ``wrp.v``                         copy of the flow's final netlist
-netlist with supplies   ``wrp_pg.v``                      the same cells with ``VDD`` and ``VSS``
-                                                          connected (``write_verilog -include_pwr_gnd``)
-parasitics              ``wrp.spef``                      copy of the flow's final SPEF
-constraints             ``wrp_func.sdc``,                 copies of the function and shift modes
-                        ``wrp_shift.sdc``
-======================  ================================  ================================================
+=======================  =================================  ================================================
+view                     file                               how it is built
+=======================  =================================  ================================================
+layout                   ``wrp.gds``                        copy of the flow's final GDS
+abstract                 ``wrp.lef``                        the place-and-route tool's abstract with every
+                                                            layer blocked, cut to the L and opened on Pad
+                                                            by ``scripts/handoff_lef.py``
+technology LEF           ``asap7_tech_overlap.lef``         the platform's technology LEF with its OVERLAP
+                                                            layer enabled
+timing, function mode    ``wrp_func_ss.lib``,               ``write_timing_model``, one session for each
+                         ``wrp_func_tt.lib``,               mode and corner
+                         ``wrp_func_ff.lib``                (``flow/scripts/handoff_timing.tcl``)
+timing, shift mode       ``wrp_shift_ss.lib``,              the same, from the shift mode
+                         ``wrp_shift_tt.lib``,
+                         ``wrp_shift_ff.lib``
+netlist                  ``wrp.v``                          the flow's final netlist under a line that
+                                                            names the spare cells
+netlist with supplies    ``wrp_pg.v``                       the same cells with ``VDD`` and ``VSS``
+                                                            connected (``write_verilog -include_pwr_gnd``),
+                                                            under the same line
+parasitics               ``wrp.spef``                       copy of the flow's final SPEF
+constraints              ``wrp_func.sdc``,                  copies of the function and shift modes
+                         ``wrp_shift.sdc``
+manifest                 ``MANIFEST``                       size in bytes and SHA-256 of each file above
+                                                            (``scripts/handoff_manifest.py``)
+=======================  =================================  ================================================
 
-The abstract covers the whole L. Every layer from the implants to ``Pad``
-is blocked over it, and the pins stay where the layout put them, on the
-edges listed under Outline. The tool writes the bounding square, so the
-notch is cut out of each obstruction afterwards, and the two rectangles of
-the L are added on the OVERLAP layer to tell the chip's placer that the
-notch is free. A reader drops OVERLAP rectangles, with only a warning,
-unless its technology LEF defines a layer of type OVERLAP. The platform's
-LEF has that layer commented out, and the hand-off carries a copy with the
-layer enabled.
+The views are build products and are never committed. A release quotes
+their ``MANIFEST`` in its run record, so that a copy handed to the chip can
+be traced to the layout it came from.
 
-The timing models describe the function mode at the three library sets of
-the platform: SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
-Each is written in a session that loads only its own corner, so that no
-figure of a slower corner can enter a faster model. With the SS and FF
-libraries loaded together, the FF model took the SS minimum period (861 ps
-for 512 ps). The final SPEF is read for each. The constraints are
-``wrp_func.sdc`` less its ``set_driving_cell`` line, which
-``scripts/handoff_sdc.py`` takes out, so that no driver of the clock port
-is counted into the arcs. The chip gives the real drive. Note that the
-models keep the mode's derates (5%, and 10% on the SRAM arcs), so the chip
-should not derate the macro's arcs again. The SRAMs have a typical view
-only, which the models use at every corner.
+The abstract covers the whole L. Every layer from the implants to M9 is
+blocked over it, and the pins stay where the layout put them, on the edges
+listed under Outline. Pad is left open, because the chip's grid crosses the
+block on Pad and lands on the M9 supply pins through V9. With Pad blocked,
+the chip's power grid generator refuses to connect them (see Two
+instances). The tool writes the bounding square, so the notch is cut out of
+each obstruction afterwards, and the two rectangles of the L are added on
+the OVERLAP layer to tell the chip's placer that the notch is free. A
+reader drops OVERLAP rectangles, with only a warning, unless its technology
+LEF defines a layer of type OVERLAP. The platform's LEF has that layer
+commented out, and the hand-off carries a copy with the layer enabled. The
+abstract declares ``SYMMETRY X Y``, so the chip may place it mirrored.
 
-For example, with 4 fF on the pin and a clock slew of 0 ps:
+The timing models describe both modes at the three library sets of the
+platform: SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). Each
+is written in a session that loads only its own corner, so that no figure
+of a slower corner can enter a faster model. With the SS and FF libraries
+loaded together, the FF model took the SS minimum period (861 ps for
+512 ps). The final SPEF is read for each. The constraints are the mode's
+SDC less its ``set_driving_cell`` line, which ``scripts/handoff_sdc.py``
+takes out, so that no driver of the clock port is counted into the arcs.
+The chip gives the real drive. Note that the models keep the mode's
+derates (5%, and 10% on the SRAM arcs), so the chip should not derate the
+macro's arcs again. The SRAMs have a typical view only, which the models
+use at every corner.
 
-================  ========  ========  ========
-clock to output   SS, ps    TT, ps    FF, ps
-================  ========  ========  ========
-``axi_arvalid``   462.1     325.0     247.6
-``pix_valid``     504.7     355.3     272.1
-``apb_pready``    247.7     171.3     128.2
-================  ========  ========  ========
+The shift models carry the same arcs as the function models but at
+``scan_in[0]``, whose setup differs by up to 8 ps and hold by 1 ps, and in
+the clocks' minimum pulse width, by under 0.5 ps. A model's arcs do not
+depend on the clock period, and the kit's scan flops keep their setup and
+hold arcs on ``D`` whatever ``SE`` is, so holding ``scan_en`` high removes
+no arc. The chip loads the shift models in its shift scenario, so that
+each mode reads its own constraints and model. The port figures of both
+are under Two instances.
 
-The SPEF comes from the flow's single extraction and serves every corner.
+One SPEF serves every corner because the kit has a single set of
+extraction rules. The platform's ``rcx_patterns.rules`` holds one
+extraction model (``DensityModel 0``, one process corner) for its ten
+layers, and ``setRC.tcl`` one resistance and capacitance for each layer,
+which serve only the estimates before routing. The platform and the ASAP7
+kit have no minimum or maximum rule set, so the flow extracts once and the
+corners differ in their libraries only. The chip reads ``wrp.spef`` at
+every corner.
+
 Both SDC files source the sign-off helper (``/opt/signoff/sdc.tcl``) for
 the port budgets at the mean clock arrival. The netlists leave out fill,
 tap and decap cells. The SRAMs of the platform have no layout, so their
 cells are empty in the GDS.
 
+Spare cells are added to the layout by a later step, as instances named
+``spare_*`` spread over the L. Spare flops sit on the scan chains. The
+first line of ``wrp.v`` and ``wrp_pg.v`` is a comment that says so, and
+the rest is the netlist writer's output unchanged. The current layout has
+no spare cells.
+
 ``make check-handoff`` holds the views to the layout. The LEF's size must
 equal the die of the final DEF. No pin, obstruction or OVERLAP rectangle
 may enter the notch, and the OVERLAP rectangles and each blocked layer must
-cover exactly the L. Every port of both netlists must have a LEF pin and a
-pin of each timing model. Each model must carry the conditions of the
-platform's library for its corner, and the clock-to-output of every output
-and the minimum period of each clock must fall from SS to TT to FF. The
-check also reads the abstract into the place-and-route tool with the
-technology LEF above and fails if the OVERLAP rectangles are lost. ``make
-check-handoff-fails`` moves one M4 obstruction into the notch and expects
-the check to fail.
+cover exactly the L. Pad must carry no obstruction, ``VDD`` and ``VSS``
+must have pins, and the abstract must declare ``SYMMETRY X Y``. Every port
+of both netlists must have a LEF pin and a pin of each timing model. Both
+netlists must carry the spare cell line and the same ``spare_*`` instances
+as the final DEF. The check prints their number and how many are flops,
+and a layout without spare cells passes. Each model must carry the conditions of the platform's library
+for its corner, and in each mode the clock-to-output of every output and
+the minimum period of each clock must fall from SS to TT to FF. The check
+also reads the abstract into the place-and-route tool with the technology
+LEF above and fails if the OVERLAP rectangles are lost, and places two
+copies in a trial top (see Two instances). ``make check-handoff-fails``
+runs the check on three bad inputs and expects each to fail with its own
+message: an abstract with one M4 obstruction moved into the notch, an
+abstract with Pad blocked again, and a netlist with one cell renamed to a
+spare.
+
+Two instances
+-------------
+
+The chip has one ``wrp`` for each eye. Both are the same layout and the
+same views. The second may be a mirrored copy, for example so that both
+notches, and the post-processors in them, face the middle of the chip. The figures
+below come from the layout of run 017, the last whole sign-off run.
+
+Orientation
+~~~~~~~~~~~
+
+The block may be placed in any orientation that keeps its edges upright:
+R0, MY, MX and R180. A rotation by 90 degrees is not supported, because the
+M4 and M5 pins would then lie across their layers' direction and the M9
+straps along Pad.
+
+=============  ============  ===========  =====================  ======================
+orientation    notch         ``axi_*``    ``apb_*``, clocks,     ``pix_*``
+                                          resets, ``scan_*``
+=============  ============  ===========  =====================  ======================
+R0             upper right   bottom       left                   notch's lower and left
+                                                                 edges
+MY             upper left    bottom       right                  notch's lower and
+                                                                 right edges
+MX             lower right   top          left                   notch's upper and left
+                                                                 edges
+R180           lower left    top          right                  notch's upper and
+                                                                 right edges
+=============  ============  ===========  =====================  ======================
+
+A mirrored copy is the same layout, so its wires, parasitics and timing
+equal the first copy's, and both use the same netlists, SPEF and timing
+models. Only the supply straps and the placement grid need care.
+
+The outline is a whole number of the kit's steps on both axes: 257.04 um is
+4,760 sites of 0.054 um, 952 rows of 0.27 um and 5,355 tracks of 0.048 um
+on M4 and M5. The pins sit on tracks at 0.012 um plus a multiple of
+0.048 um from the lower left corner, as the platform's tracks do from the
+die origin. Mirroring moves them to 0.036 um plus a multiple of 0.048 um,
+so a mirrored copy must sit 0.024 um (or 0.072, 0.12 and so on) off the
+grid of the first one. Its cells must also stay on the chip's sites and
+rows. Both hold where the lower left corner of the placed copy is at:
+
+=============  ==============================  ==============================
+orientation    x from the die origin, um       y from the die origin, um
+=============  ==============================  ==============================
+R0             a multiple of 0.432             a multiple of 2.16
+MY             0.216 plus a multiple of 0.432  a multiple of 2.16
+MX             a multiple of 0.432             1.08 plus a multiple of 2.16
+R180           0.216 plus a multiple of 0.432  1.08 plus a multiple of 2.16
+=============  ==============================  ==============================
+
+Here 0.432 um is the common step of the sites and the M5 tracks, and
+2.16 um that of the rows and the M4 tracks. ``place_macro`` moves a
+mirrored copy onto the tracks by itself, but by 0.024 um, which leaves its
+cells off the sites. Give it a location from the table instead.
+
+``make check-handoff`` places an R0 copy at (8.64, 8.64) um and an MY copy
+at (274.536, 8.64) um in a trial top (``flow/scripts/handoff_pair.tcl``).
+It fails unless every signal pin of both lies on a track of its layer, both
+copies stand on the sites and rows, and a chip grid on Pad (straps 2 um
+wide at a pitch of 21.6 um) lands on ``VDD`` and ``VSS`` of both copies.
+Each copy gets 102 vias on ``VDD`` and 96 on ``VSS`` there. The same trial
+passed for MX and R180 at locations from the table, and failed on the
+sites for an MY copy at the location that ``place_macro`` chose.
+
+Supply pins and keep-out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are the block's M9 straps, which run upright over the whole
+height of each leg (``flow/scripts/pdn.tcl``). The chip's grid lands on
+them from Pad, which crosses them, so any Pad pitch serves, in every
+orientation. A chip grid on M9 alone cannot reach them, since the abstract
+blocks M9 between the pins and the outline.
+
+====================  ==================================================
+figure                value
+====================  ==================================================
+layer, width          M9, 1.6 um
+pitch                 21.6 um for each net; ``VSS`` and ``VDD`` alternate
+                      every 10.8 um
+``VSS``, R0 and MX    7.56 um plus a multiple of 21.6 um from the left
+                      edge, 12 straps (the first is 5.4 um from the core
+                      edge)
+``VDD``, R0 and MX    18.36 um plus a multiple of 21.6 um, 11 straps
+length                y = 2.151 to 254.889 um left of the notch (6 of each
+                      net), y = 2.151 to 127.52 um under it (6 ``VSS``,
+                      5 ``VDD``)
+centres, MY and R180  257.04 um less the R0 figure: ``VSS`` at 11.88 um
+                      and ``VDD`` at 22.68 um plus multiples of 21.6 um
+====================  ==================================================
+
+Measured from its own lower left corner, a mirrored copy's straps thus lie
+4.32 um further along the 21.6 um pitch than an R0 copy's. This matters
+only to a chip that lines its own straps up with them.
+
+The block needs no halo for its own sake. Its cells stand 2.16 um inside
+the outline and its supply straps at least 2.137 um, but signal wires come
+within 0.025 um of it and the pins end on it. The abstract blocks every
+layer up to M9 to the outline, so the chip's router keeps each layer's
+minimum spacing from it. A halo along the pin edges is the chip's own
+choice, for access to the pins.
+
+The notch
+~~~~~~~~~
+
+The post-processor may use every layer in the notch, up to its edges. The
+block's shapes nearest to the notch's two edges are:
+
+=================  =============================================
+shapes of wrp      distance from the notch edges, um
+=================  =============================================
+pins (M4, M5)      0, they end on the edges
+signal wires       0.031 (via), 0.036 (M2, M3), 0.096 (M4, M5),
+                   0.104 (M6, M7)
+supply straps      1.0 (M9), 1.02 (M5, M6), 1.36 (M7, M8), 2.14
+                   (rails on M1 to M3)
+cells              2.16
+=================  =============================================
+
+So the post-processor keeps each layer's minimum spacing from the notch
+edges: 0.018 um on M1 to M3, 0.024 um on M4 and M5, 0.032 um on M6 and M7
+and 0.04 um on M8 and M9. A router that reads the abstract does this by
+itself. Its wires meet the pixel pins on the edges, on the pins' own layer:
+
+=====================  =====  =====================================================
+edge, in R0            layer  ports, from the inner corner outward
+=====================  =====  =====================================================
+lower, y = 128.52 um   M5     ``pix_credit``, ``pix_data[0]`` to ``pix_data[15]``
+left, x = 128.52 um    M4     ``pix_data[16]`` to ``pix_data[29]``, ``pix_eol``,
+                              ``pix_sof``, ``pix_valid``
+=====================  =====  =====================================================
+
+Each pin is 0.024 um wide and reaches 0.2 um into the L from the edge. The
+pins stand on every fourth track (0.192 um apart), so three tracks between
+two pins are free for the post-processor's wires. On each edge the first
+pin's centre is 2.004 um from the inner corner and the last one's
+5.076 um.
+
+Port timing of the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the worst figure over each interface's ports, read from
+the timing models at a 0 ps slew on the clock and data pins and a load of
+4 fF. Setup and hold are at the pins, against the clock at ``clk`` or
+``pclk``, so they contain the block's clock insertion delay. A negative
+setup means that the data may arrive after the clock edge at the pin.
+Clock to output is given as the latest and the earliest arrival. The
+figures are renewed with the release layout by::
+
+    make handoff-ports
+
+which prints the table and writes it to
+``build/handoff/work/port_timing.rst`` (``scripts/handoff_port_table.py``).
+
+===========  =====  =========================  =======  =======  ========  ========
+ports        clock  figure, ps                 func SS  func FF  shift SS  shift FF
+===========  =====  =========================  =======  =======  ========  ========
+``axi_*``    clk    setup                        -67.3    -60.9     -67.3     -60.9
+``axi_*``    clk    hold                         212.3    129.2     212.3     129.2
+``axi_*``    clk    clock to output, latest      517.1    276.9     517.1     276.9
+``axi_*``    clk    clock to output, earliest    375.9    210.5     375.9     210.5
+``pix_*``    clk    setup                        -83.3    -68.9     -83.3     -68.9
+``pix_*``    clk    hold                         167.9    117.5     167.9     117.5
+``pix_*``    clk    clock to output, latest      504.7    272.1     504.7     272.1
+``pix_*``    clk    clock to output, earliest    392.8    223.0     392.8     223.0
+``apb_*``    pclk   setup                         13.4     -2.3      13.4      -2.3
+``apb_*``    pclk   hold                          46.1     35.6      46.1      35.6
+``apb_*``    pclk   clock to output, latest      264.2    133.3     264.2     133.3
+``apb_*``    pclk   clock to output, earliest    231.3    119.8     231.3     119.8
+``scan_*``   clk    setup                        -80.6    -69.4     -80.6     -69.4
+``scan_*``   clk    hold                         199.5    130.2     199.5     130.2
+``scan_*``   clk    clock to output, latest      476.0    265.8     476.0     265.8
+``scan_*``   clk    clock to output, earliest    375.2    208.2     375.2     208.2
+``scan_*``   pclk   setup                         16.4     -2.4      16.4      -2.4
+``scan_*``   pclk   hold                          39.7     35.6      39.7      35.6
+``scan_*``   pclk   clock to output, latest      234.9    122.4     234.9     122.4
+``scan_*``   pclk   clock to output, earliest    218.2    116.0     218.2     116.0
+``presetn``  pclk   setup                        -40.4    -29.5     -40.4     -29.5
+``rst_n``    clk    setup                       -189.7   -118.3    -189.7    -118.3
+===========  =====  =========================  =======  =======  ========  ========
+
+No arc in any model: ``apb_paddr[0]``, ``apb_paddr[1]``, ``axi_rlast``, ``scan_en``.
+
+The block does not read ``apb_paddr[1:0]`` (registers are words) or
+``axi_rlast``. ``scan_en`` is held by case analysis in both modes, so the
+chip times it as a static signal in each. The two resets have a setup arc
+only, to the first stage of their reset synchronizers.
+
+Power
+~~~~~
+
+One copy draws 70.9 mW on the sustained workload, the reference frame of
+the testbench (50.9 us, with ``clk`` at 888 ps and ``pclk`` at 5 ns), in
+function mode at TT, the sign-off corner for power. The figure comes
+from the sign-off power run on the layout of run 017, with the final
+parasitics and the workload's switching activity. Two copies draw twice
+that.
+
+=======================  ========
+part                     mW
+=======================  ========
+SRAMs (nine)             54.5
+registers                6.5
+logic                    5.1
+clock tree               4.8
+total                    70.9
+of it, leakage           1.3
+=======================  ========
+
+The total contains the internal, switching and leakage power of every cell
+and SRAM, and the specification's stated power of each SRAM. It contains no
+glitch power, since the activity comes from a simulation without cell
+delays. It is an estimate, because the SRAMs have a typical
+view only and their share rests on that view and on the stated power
+(3 mW for each 256x128, 2 mW for the 256x64).

@@ -7,7 +7,8 @@ HANDOFF_THREADS ?= 4
 HANDOFF_RUN = LOG_DIR=$(abspath $(HANDOFF_WORK)) NUM_CORES=$(HANDOFF_THREADS)
 TECH_LEF = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef
 
-# corners and the platform's library sets
+# modes, corners and the platform's library sets
+HANDOFF_MODES = func shift
 HANDOFF_CORNERS = ss tt ff
 library_set_ss = WC
 library_set_tt = TC
@@ -16,13 +17,18 @@ LIBERTY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 reference_library_ss = $(LIBERTY_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 reference_library_tt = $(LIBERTY_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 reference_library_ff = $(LIBERTY_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
+HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),wrp_$(mode)_$(corner).lib))
 
-HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,wrp.gds wrp.lef asap7_tech_overlap.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),wrp_$(corner).lib) wrp.v wrp_pg.v wrp.spef wrp_func.sdc wrp_shift.sdc)
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,wrp.gds wrp.lef asap7_tech_overlap.lef $(HANDOFF_MODELS) \
+  wrp.v wrp_pg.v wrp.spef wrp_func.sdc wrp_shift.sdc)
 
-.PHONY: handoff check-handoff check-handoff-fails
+.PHONY: handoff check-handoff check-handoff-fails handoff-ports
 
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_DIR)/MANIFEST
+
+# size and SHA-256 of every view, for the run record
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --out $@ $(HANDOFF_FILES)
 
 # layout and parasitics as the flow wrote them
 $(HANDOFF_DIR)/wrp.gds: $(STAGES)/6_final.gds $(HANDOFF_DB)
@@ -38,20 +44,27 @@ $(HANDOFF_DIR)/wrp_%.sdc: constraints/wrp_%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-# netlists, without and with supply connections
+# Netlists, without and with supply connections. The first line tells the
+# integrator how to find the spare cells.
+SPARE_NOTE = // Spare cells are the instances named spare_*. Spare flops sit on the scan chains.
+
 $(HANDOFF_DIR)/wrp.v: $(STAGES)/6_final.v $(HANDOFF_DB)
 	mkdir -p $(@D)
-	cp $< $@
+	{ printf '%s\n' '$(SPARE_NOTE)'; cat $<; } > $@
 
 $(HANDOFF_DIR)/wrp_pg.v: $(HANDOFF_DB) flow/scripts/handoff_netlist.tcl
 	mkdir -p $(HANDOFF_WORK)
-	STAGE_DB=$(abspath $<) NETLIST_OUT=$(abspath $@) \
+	STAGE_DB=$(abspath $<) NETLIST_OUT=$(abspath $(HANDOFF_WORK)/wrp_pg.v) \
 	  $(ORFS) run $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_netlist.tcl RUN_LOG_NAME_STEM=netlist
-	test -s $@
+	test -s $(HANDOFF_WORK)/wrp_pg.v
+	{ printf '%s\n' '$(SPARE_NOTE)'; cat $(HANDOFF_WORK)/wrp_pg.v; } > $@
 
 # Abstract: the tool writes the bounding square with every layer blocked, and
-# handoff_lef.py cuts the notch out of the obstructions and adds the L as
-# OVERLAP rectangles.
+# handoff_lef.py cuts the notch out of the obstructions, adds the L as OVERLAP
+# rectangles and opens Pad, from which the chip's grid lands on the M9 supply
+# pins.
+HANDOFF_OPEN_LAYERS = Pad
+
 $(HANDOFF_WORK)/wrp_abstract.lef: $(HANDOFF_DB) flow/scripts/handoff_abstract.tcl
 	mkdir -p $(@D)
 	STAGE_DB=$(abspath $<) ABSTRACT_OUT=$(abspath $@) \
@@ -59,7 +72,8 @@ $(HANDOFF_WORK)/wrp_abstract.lef: $(HANDOFF_DB) flow/scripts/handoff_abstract.tc
 	test -s $@
 
 $(HANDOFF_DIR)/wrp.lef: $(HANDOFF_WORK)/wrp_abstract.lef $(STAGES)/6_final.def scripts/handoff_lef.py
-	python3 scripts/handoff_lef.py --abstract $< --def $(STAGES)/6_final.def --out $@
+	python3 scripts/handoff_lef.py --abstract $< --def $(STAGES)/6_final.def \
+	  $(foreach layer,$(HANDOFF_OPEN_LAYERS),--open-layer $(layer)) --out $@
 
 # The platform's technology LEF has its OVERLAP layer commented out, and a
 # reader drops the L's rectangles without it.
@@ -68,41 +82,78 @@ $(HANDOFF_DIR)/asap7_tech_overlap.lef: $(TECH_LEF)
 	sed -e 's/^#\(LAYER OVERLAP\)/\1/' -e 's/^#\(  TYPE OVERLAP ;\)/\1/' -e 's/^#\(END OVERLAP\)/\1/' $< > $@
 	grep -q '^  TYPE OVERLAP ;' $@
 
-# Timing models, one session a corner with only that corner's libraries, from
-# the function mode without its input driver, which the chip gives, and with
-# the final parasitics.
-$(HANDOFF_WORK)/wrp_func_model.sdc: constraints/wrp_func.sdc scripts/handoff_sdc.py
+# Timing models, one session for each mode and corner with only that corner's
+# libraries, from the mode's constraints without the input driver, which the
+# chip gives, and with the final parasitics.
+$(HANDOFF_WORK)/wrp_%_model.sdc: constraints/wrp_%.sdc scripts/handoff_sdc.py
 	mkdir -p $(@D)
 	python3 scripts/handoff_sdc.py $< $@
 
-$(HANDOFF_DIR)/wrp_%.lib: $(HANDOFF_DB) $(STAGES)/6_final.spef $(HANDOFF_WORK)/wrp_func_model.sdc \
-  flow/scripts/handoff_timing.tcl
-	mkdir -p $(@D)
-	STAGE_DB=$(abspath $<) HANDOFF_CORNER=$(library_set_$*) HANDOFF_LIBRARY=wrp_$* \
-	  HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/wrp_func_model.sdc) HANDOFF_SPEF=$(STAGES)/6_final.spef \
-	  HANDOFF_LIB_OUT=$(abspath $@) \
-	  $(ORFS) run $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_timing.tcl RUN_LOG_NAME_STEM=timing_$*
-	test -s $@
+define timing_model
+mkdir -p $(@D)
+STAGE_DB=$(abspath $<) HANDOFF_CORNER=$(library_set_$*) HANDOFF_LIBRARY=$(basename $(@F)) \
+  HANDOFF_SDC=$(abspath $(filter %_model.sdc,$^)) HANDOFF_SPEF=$(STAGES)/6_final.spef \
+  HANDOFF_LIB_OUT=$(abspath $@) \
+  $(ORFS) run $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_timing.tcl \
+  RUN_LOG_NAME_STEM=timing_$(patsubst wrp_%,%,$(basename $(@F)))
+test -s $@
+endef
 
-# outline, pins and timing models against the layout, and the abstract as
-# the place-and-route tool reads it
+$(HANDOFF_DIR)/wrp_func_%.lib: $(HANDOFF_DB) $(STAGES)/6_final.spef $(HANDOFF_WORK)/wrp_func_model.sdc \
+  flow/scripts/handoff_timing.tcl
+	$(timing_model)
+
+$(HANDOFF_DIR)/wrp_shift_%.lib: $(HANDOFF_DB) $(STAGES)/6_final.spef $(HANDOFF_WORK)/wrp_shift_model.sdc \
+  flow/scripts/handoff_timing.tcl
+	$(timing_model)
+
+# Port timing of both modes at SS and FF, by interface, for the integration
+# notes
+handoff-ports: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/wrp_$(mode)_ss.lib $(HANDOFF_DIR)/wrp_$(mode)_ff.lib)
+	mkdir -p $(HANDOFF_WORK)
+	python3 scripts/handoff_port_table.py --out $(HANDOFF_WORK)/port_timing.rst \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,--model $(mode) $(corner) $(HANDOFF_DIR)/wrp_$(mode)_$(corner).lib))
+	cat $(HANDOFF_WORK)/port_timing.rst
+
+# Outline, pins, spare cells and timing models against the layout, the
+# abstract as the place-and-route tool reads it, and two copies of it, one
+# mirrored, under a chip grid on Pad.
 HANDOFF_LEF ?= $(HANDOFF_DIR)/wrp.lef
+HANDOFF_NETLISTS ?= $(HANDOFF_DIR)/wrp.v $(HANDOFF_DIR)/wrp_pg.v
 check-handoff: $(HANDOFF_FILES)
 	status=0; \
 	HANDOFF_TECH_LEF=$(abspath $(HANDOFF_DIR)/asap7_tech_overlap.lef) HANDOFF_LEF=$(abspath $(HANDOFF_LEF)) \
 	  $(ORFS) run $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_read_lef.tcl RUN_LOG_NAME_STEM=read_lef \
 	  || status=1; \
+	HANDOFF_TECH_LEF=$(abspath $(HANDOFF_DIR)/asap7_tech_overlap.lef) HANDOFF_LEF=$(abspath $(HANDOFF_LEF)) \
+	  PAIR_NETLIST=$(abspath $(HANDOFF_WORK)/wrp_pair.v) PAIR_GRID_LAYER=$(firstword $(HANDOFF_OPEN_LAYERS)) \
+	  $(ORFS) run $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_pair.tcl RUN_LOG_NAME_STEM=pair \
+	  || status=1; \
 	python3 scripts/check_handoff.py --lef $(HANDOFF_LEF) --def $(STAGES)/6_final.def \
-	  --netlist $(HANDOFF_DIR)/wrp.v --netlist $(HANDOFF_DIR)/wrp_pg.v \
-	  $(foreach corner,$(HANDOFF_CORNERS),--liberty $(corner) $(HANDOFF_DIR)/wrp_$(corner).lib $(reference_library_$(corner))) \
+	  $(foreach layer,$(HANDOFF_OPEN_LAYERS),--open-layer $(layer)) \
+	  $(foreach netlist,$(HANDOFF_NETLISTS),--netlist $(netlist)) \
+	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--liberty $(mode) $(corner) \
+	    $(HANDOFF_DIR)/wrp_$(mode)_$(corner).lib $(reference_library_$(corner)))) \
 	  || status=1; \
 	exit $$status
 
-# The check must fail, on the notch, for the abstract with one obstruction
-# moved into the notch.
+# The check must fail on the notch for the abstract with one obstruction
+# moved into the notch, on the chip grid for the abstract with Pad blocked,
+# and on the spare cells for a netlist in which one cell was renamed to a
+# spare.
 check-handoff-fails: $(HANDOFF_FILES)
 	awk '/^  OBS/ {obs = 1} obs && /LAYER M4 ;/ {m4 = 1} m4 && /RECT/ && !done {$$0 = "     RECT  140 140 150 150 ;"; done = 1} 1' \
 	  $(HANDOFF_DIR)/wrp.lef > $(HANDOFF_WORK)/wrp_notch.lef
 	! $(MAKE) --no-print-directory check-handoff HANDOFF_LEF=$(HANDOFF_WORK)/wrp_notch.lef > $(HANDOFF_WORK)/check_notch.log 2>&1
 	grep '^FAIL' $(HANDOFF_WORK)/check_notch.log
 	grep -q '^FAIL notch:.*OBS M4 140 140 150 150' $(HANDOFF_WORK)/check_notch.log
+	awk '/^  OBS/ {obs = 1} obs && /^  END/ && !done {print "    LAYER Pad ;"; print "     RECT  0 0 257.04 128.52 ;"; done = 1} 1' \
+	  $(HANDOFF_DIR)/wrp.lef > $(HANDOFF_WORK)/wrp_pad.lef
+	! $(MAKE) --no-print-directory check-handoff HANDOFF_LEF=$(HANDOFF_WORK)/wrp_pad.lef > $(HANDOFF_WORK)/check_pad.log 2>&1
+	grep -E '^FAIL|FLW-0906' $(HANDOFF_WORK)/check_pad.log
+	grep -q 'FLW-0906.*no via from Pad' $(HANDOFF_WORK)/check_pad.log
+	sed '0,/^ \(\S*_ASAP7_75t_\S*\) /s// \1 spare_/' $(HANDOFF_DIR)/wrp_pg.v > $(HANDOFF_WORK)/wrp_pg_spare.v
+	! $(MAKE) --no-print-directory check-handoff HANDOFF_NETLISTS="$(HANDOFF_DIR)/wrp.v $(HANDOFF_WORK)/wrp_pg_spare.v" \
+	  > $(HANDOFF_WORK)/check_spare.log 2>&1
+	grep '^FAIL' $(HANDOFF_WORK)/check_spare.log
+	grep -q '^FAIL spare cells:' $(HANDOFF_WORK)/check_spare.log

@@ -10,8 +10,11 @@ import re
 import sys
 from decimal import Decimal
 
-# load for the clock-to-output figures, as set_load in the function mode
+# load for the clock-to-output figures, as set_load in both modes
 OUTPUT_LOAD = 4.0
+
+# instance names of the spare cells
+SPARE_PREFIX = "spare_"
 
 
 def die_outline(path):
@@ -31,7 +34,7 @@ def die_outline(path):
 
 
 def read_lef(path):
-    macro = {"name": None, "size": None, "pins": {}, "obstructions": []}
+    macro = {"name": None, "size": None, "symmetry": [], "pins": {}, "obstructions": []}
     pin = None
     layer = None
     in_obstructions = False
@@ -44,6 +47,8 @@ def read_lef(path):
                 macro["name"] = words[1]
             elif words[0] == "SIZE":
                 macro["size"] = (Decimal(words[1]), Decimal(words[3]))
+            elif words[0] == "SYMMETRY":
+                macro["symmetry"] = words[1:]
             elif words[0] == "PIN":
                 pin = words[1]
                 macro["pins"][pin] = []
@@ -95,6 +100,44 @@ def netlist_ports(path, module):
                 else:
                     ports.append(name)
     return ports
+
+
+def netlist_spares(path, module):
+    """Instances named SPARE_PREFIX in the module, and whether the header line
+    that names them is there."""
+    instance = re.compile(rf"\s*(\S+)\s+\\?({SPARE_PREFIX}\S*)\s*\(")
+    spares = {}
+    noted = False
+    inside = False
+    with open(path) as source:
+        for number, line in enumerate(source):
+            if number < 3 and line.startswith("//") and f"{SPARE_PREFIX}*" in line:
+                noted = True
+            if not inside:
+                inside = re.match(rf"\s*module\s+{re.escape(module)}\b", line) is not None
+                continue
+            if re.match(r"\s*endmodule\b", line):
+                break
+            match = instance.match(line)
+            if match:
+                spares[match.group(2)] = match.group(1)
+    return spares, noted
+
+
+def def_spares(path):
+    """Placed instances named SPARE_PREFIX in the DEF's COMPONENTS."""
+    spares = {}
+    inside = False
+    with open(path) as source:
+        for line in source:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside and line.lstrip().startswith(f"- {SPARE_PREFIX}"):
+                words = line.split()
+                spares[words[1].replace("\\", "")] = words[2]
+    return spares
 
 
 def liberty_groups(text):
@@ -212,10 +255,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF, for the die outline")
+    parser.add_argument("--open-layer", action="append", default=[],
+                        help="layer that must be free over the block, repeatable")
     parser.add_argument("--netlist", action="append", default=[], help="netlist of the block, repeatable")
-    parser.add_argument("--liberty", nargs=3, action="append", default=[],
-                        metavar=("CORNER", "MODEL", "REFERENCE"),
-                        help="timing model and a kit library of the same corner, slowest corner first")
+    parser.add_argument("--liberty", nargs=4, action="append", default=[],
+                        metavar=("MODE", "CORNER", "MODEL", "REFERENCE"),
+                        help="timing model of a mode and a kit library of the same corner, slowest corner first")
     options = parser.parse_args()
 
     failures = []
@@ -256,11 +301,19 @@ def main():
     check("overlap", overlap and covered == l_area,
           f"{len(overlap)} OVERLAP rectangles cover {covered} um2, the L {l_area} um2")
 
-    blocked = sorted({layer for layer, _ in macro["obstructions"]})
+    blocked = sorted({layer for layer, _ in macro["obstructions"]} - set(options.open_layer))
     short = [layer for layer in blocked
              if union_area([box for name, box in macro["obstructions"] if name == layer]) != l_area]
     check("obstructions", blocked and not short,
           f"{len(blocked)} layers, each over the whole L but {short}")
+
+    # The chip's grid lands on the supply pins from the open layers, and the
+    # second eye may be a mirrored copy.
+    closed = sorted({layer for layer, _ in macro["obstructions"]} & set(options.open_layer))
+    supplies = {name: sorted({layer for layer, _ in macro["pins"].get(name, [])}) for name in ("VDD", "VSS")}
+    check("open layers", not closed and all(supplies.values()),
+          f"{' '.join(options.open_layer)} open over the block, blocked {closed}, supply pins {supplies}")
+    check("symmetry", set(macro["symmetry"]) >= {"X", "Y"}, f"SYMMETRY {' '.join(macro['symmetry'])}")
 
     # ports against the netlists
     all_ports = set()
@@ -273,54 +326,71 @@ def main():
     extra = sorted(set(macro["pins"]) - all_ports)
     check("pin names", not extra, f"{len(macro['pins'])} LEF pins, {len(extra)} not in a netlist {extra[:5]}")
 
+    # Spare cells: a layout without any passes, but each netlist must name the
+    # prefix in its header line and hold the same spares as the layout.
+    placed = def_spares(options.def_file)
+    for path in options.netlist:
+        spares, noted = netlist_spares(path, macro["name"])
+        flops = [name for name, master in spares.items() if re.match(r"S?DF", master)]
+        differ = sorted(set(spares) ^ set(placed))
+        check("spare cells", noted and not differ,
+              f"{path} {'names' if noted else 'lacks a header line naming'} {SPARE_PREFIX}*, "
+              f"{len(spares)} spare cells ({len(flops)} flops), {len(placed)} in the layout, "
+              f"{len(differ)} in only one of them {differ[:5]}")
+
     # timing models
     latest = {}
-    for corner_name, path, reference in options.liberty:
+    for mode, corner_name, path, reference in options.liberty:
+        name = f"liberty {mode} {corner_name}"
         try:
             with open(path) as source:
                 text = source.read()
         except OSError as error:
-            check(f"liberty {corner_name}", False, str(error))
+            check(name, False, str(error))
             continue
         with open(reference) as source:
             expected = conditions(source.read(20000))
         found = conditions(text)
-        check(f"liberty {corner_name} conditions", found == expected,
-              f"{path} {found}, kit {expected}")
+        check(f"{name} conditions", found == expected, f"{path} {found}, kit {expected}")
 
         root = liberty_groups(text)
         library = children(root, "library")[0]
         cells = [cell for cell in children(library, "cell") if cell[1] == macro["name"]]
         if not cells:
-            check(f"liberty {corner_name} ports", False, f"{path} has no cell {macro['name']}")
+            check(f"{name} ports", False, f"{path} has no cell {macro['name']}")
             continue
         pins, supplies = liberty_pins(library, cells[0])
         missing = [port for port in sorted(all_ports) if port not in pins and port not in supplies]
-        check(f"liberty {corner_name} ports", not missing,
+        check(f"{name} ports", not missing,
               f"{len(pins)} pins and {len(supplies)} supplies, {len(missing)} ports missing {missing[:5]}")
-        latest[corner_name] = {name: clock_to_output(library, pin) for name, pin in pins.items()
-                               if pin and pin[2].get("direction") == "output"}
-        for name, pin in pins.items():
+        figures = {pin_name: clock_to_output(library, pin) for pin_name, pin in pins.items()
+                   if pin and pin[2].get("direction") == "output"}
+        for pin_name, pin in pins.items():
             for timing in children(pin, "timing") if pin else []:
                 if timing[2].get("timing_type") == "minimum_period":
                     table = children(timing, "rise_constraint")[0]
-                    latest[corner_name][f"{name} period"] = float(table[2]["values"][0])
+                    figures[f"{pin_name} period"] = float(table[2]["values"][0])
+        latest.setdefault(mode, {})[corner_name] = figures
 
     # Clock-to-output and the minimum period must fall from each corner to the
-    # next faster one. The same figure at two corners means that a model took
-    # another corner's libraries.
-    names = [corner_name for corner_name, _, _ in options.liberty if corner_name in latest]
-    if len(names) > 1:
-        outputs = sorted(set.intersection(*(set(latest[name]) for name in names)))
-        timed = [output for output in outputs if all(latest[name][output] is not None for name in names)]
+    # next faster one in every mode. The same figure at two corners means that
+    # a model took another corner's libraries.
+    for mode, by_corner in latest.items():
+        names = [corner_name for model_mode, corner_name, _, _ in options.liberty
+                 if model_mode == mode and corner_name in by_corner]
+        if len(names) < 2:
+            continue
+        outputs = sorted(set.intersection(*(set(by_corner[name]) for name in names)))
+        timed = [output for output in outputs if all(by_corner[name][output] is not None for name in names)]
         disordered = [output for output in timed
-                      if any(latest[slow][output] <= latest[fast][output] for slow, fast in zip(names, names[1:]))]
-        check("corner order", timed and not disordered,
+                      if any(by_corner[slow][output] <= by_corner[fast][output]
+                             for slow, fast in zip(names, names[1:]))]
+        check(f"corner order {mode}", timed and not disordered,
               f"{len(timed)} clock-to-output delays and periods, {len(disordered)} not falling "
               f"{' > '.join(names)} {disordered[:5]}")
         for output in [name for name in ("axi_arvalid", "pix_valid", "apb_pready", "clk period", "pclk period")
                        if name in timed]:
-            figures = ", ".join(f"{name} {latest[name][output]:.1f}" for name in names)
+            figures = ", ".join(f"{name} {by_corner[name][output]:.1f}" for name in names)
             load = "" if output.endswith(" period") else f" at {OUTPUT_LOAD:g} fF"
             print(f"     {output}: {figures} ps{load}")
 

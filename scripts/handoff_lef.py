@@ -82,6 +82,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--abstract", required=True, help="LEF abstract written by the layout tool")
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF, for the die outline")
+    parser.add_argument("--open-layer", action="append", default=[],
+                        help="layer left free over the block, repeatable")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -110,12 +112,22 @@ def main():
         sys.exit("\n".join(errors))
 
     # Obstructions: each rectangle loses the part in the notch, and the L's
-    # rectangles go first as the OVERLAP layer.
+    # rectangles go first as the OVERLAP layer. The open layers lose their
+    # obstructions, since the chip's grid crosses the block there to land on
+    # the M9 supply pins.
     output = []
     in_obstructions = False
+    layer = None
     cut = 0
+    opened = set()
+    # Mirrored copies are allowed: the second eye may need one.
+    has_symmetry = any(line.strip().startswith("SYMMETRY") for line in lines)
     for line in lines:
         stripped = line.strip()
+        if stripped.startswith("SIZE ") and not has_symmetry:
+            output.append(line)
+            output.append(line[:len(line) - len(line.lstrip())] + "SYMMETRY X Y ;")
+            continue
         if stripped == "OBS":
             in_obstructions = True
             output.append(line)
@@ -124,6 +136,13 @@ def main():
             continue
         if in_obstructions and stripped == "END":
             in_obstructions = False
+        elif in_obstructions and stripped.startswith("LAYER"):
+            layer = stripped.split()[1]
+            if layer in args.open_layer:
+                opened.add(layer)
+                continue
+        elif in_obstructions and layer in args.open_layer:
+            continue
         elif in_obstructions and stripped.startswith(("POLYGON", "VIA")):
             sys.exit(f"{args.abstract}: obstruction shape not handled: {stripped}")
         elif in_obstructions and stripped.startswith("RECT"):
@@ -139,7 +158,7 @@ def main():
     width = format_number(notch[2] - notch[0])
     height = format_number(notch[3] - notch[1])
     print(f"{args.out}: notch {width} x {height} um cut out of {cut} obstruction rectangles, "
-          f"{len(pieces)} OVERLAP rectangles")
+          f"{len(pieces)} OVERLAP rectangles, open layers {sorted(opened)}")
 
 
 if __name__ == "__main__":

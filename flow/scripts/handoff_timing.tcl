@@ -1,4 +1,4 @@
-# Liberty model of the routed block at one corner
+# Liberty model of the routed block in one mode at one corner
 
 # This corner's libraries alone, since with two corners loaded the fast model
 # took the slow corner's minimum period. The SRAMs have one view for all three.
