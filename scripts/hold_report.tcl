@@ -24,7 +24,7 @@ set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 
 proc is_buffer {inst} {
-  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
 
 proc centre {inst} {
@@ -32,7 +32,7 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Sinks behind a buffer, through further buffers
+# Sinks behind a buffer, through further buffers and inverters
 proc sinks_of {inst} {
   set found {}
   set net [[$inst findITerm Y] getNet]
@@ -58,6 +58,7 @@ proc sinks_of {inst} {
 # a scan input lies behind it, as SRAM when an SRAM pin does, and as
 # functional otherwise.
 array set kind_count {scan 0 sram 0 functional 0}
+set functional_units [dict create]
 array set kind_area {scan 0 sram 0 functional 0}
 set hold_total 0
 foreach inst [$block getInsts] {
@@ -74,6 +75,16 @@ foreach inst [$block getInsts] {
     }
   }
   incr kind_count($kind)
+  if {$kind eq "functional"} {
+    set sink [lindex [sinks_of $inst] 0]
+    if {$sink ne ""} {
+      set unit [lindex [split [[$sink getInst] getName] .] 0]
+      if {![string match u_* $unit]} {
+        set unit top
+      }
+      dict incr functional_units "$unit [[$sink getMTerm] getName]"
+    }
+  }
   set master [$inst getMaster]
   set kind_area($kind) [expr {$kind_area($kind) + [$master getWidth] * [$master getHeight] / double($microns * $microns)}]
   incr hold_total
@@ -157,6 +168,16 @@ puts "hold buffers: $hold_total"
 puts [format "%-12s %8s %10s" kind buffers "area um2"]
 foreach kind {scan sram functional} {
   puts [format "%-12s %8d %10.1f" $kind $kind_count($kind) $kind_area($kind)]
+}
+
+puts ""
+puts "functional hold buffers by unit and pin of their first sink"
+set listed 0
+foreach {key count} [lsort -integer -decreasing -stride 2 -index 1 $functional_units] {
+  if {[incr listed] > 15} {
+    break
+  }
+  puts [format "  %-36s %6d" $key $count]
 }
 
 set buffered 0
