@@ -237,7 +237,7 @@ Hand-off views
 ``make handoff`` writes the views of the routed block into
 ``build/handoff/``. It takes the flow's final database as it stands and
 never runs a layout stage, so the views always match the last routed
-layout. The whole set takes about 30 seconds.
+layout. The whole set takes under a minute.
 
 =======================  =================================  ================================================
 view                     file                               how it is built
@@ -296,14 +296,21 @@ derates (5%, and 10% on the SRAM arcs), so the chip should not derate the
 macro's arcs again. The SRAMs have a typical view only, which the models
 use at every corner.
 
-The shift models carry the same arcs as the function models but at
-``scan_in[0]``, whose setup differs by up to 8 ps and hold by 1 ps, and in
-the clocks' minimum pulse width, by under 0.5 ps. A model's arcs do not
-depend on the clock period, and the kit's scan flops keep their setup and
-hold arcs on ``D`` whatever ``SE`` is, so holding ``scan_en`` high removes
-no arc. The chip loads the shift models in its shift scenario, so that
-each mode reads its own constraints and model. The port figures of both
-are under Two instances.
+The shift models differ from the function models by the arcs of
+``scan_en``. The chip times ``scan_en`` in shift, where it switches between
+shift and capture at the shift clock, so the shift models are also built
+without its case analysis (``--free-port scan_en``), while the function
+models keep it at 0. ``scan_en`` drives the scan enable of the 21,814 scan
+flops and the 479 clock gates and the chip enables of the nine SRAMs, so
+the shift models have setup and hold arcs at ``scan_en`` against ``clk``
+and, through the ninth chain and the two gates on ``pclk``, against
+``pclk``. Against ``clk`` the latest path ends at a clock gate, behind six
+levels of the ``scan_en`` buffer tree, and the earliest at a scan flop.
+All other arcs equal those of the function models to 0.01 ps. A model's
+arcs do not depend on the clock period, and the kit's scan flops keep their
+setup and hold arcs on ``D`` whatever ``SE`` is. The chip loads the shift
+models in its shift scenario, so that each mode reads its own constraints
+and model. The port figures of both are under Two instances.
 
 One SPEF serves every corner because the kit has a single set of
 extraction rules. The platform's ``rcx_patterns.rules`` holds one
@@ -335,14 +342,16 @@ netlists must carry the spare cell line and the same ``spare_*`` instances
 as the final DEF. The check prints their number and how many are flops,
 and a layout without spare cells passes. Each model must carry the conditions of the platform's library
 for its corner, and in each mode the clock-to-output of every output and
-the minimum period of each clock must fall from SS to TT to FF. The check
-also reads the abstract into the place-and-route tool with the technology
-LEF above and fails if the OVERLAP rectangles are lost, and places two
-copies in a trial top (see Two instances). ``make check-handoff-fails``
-runs the check on three bad inputs and expects each to fail with its own
-message: an abstract with one M4 obstruction moved into the notch, an
-abstract with Pad blocked again, and a netlist with one cell renamed to a
-spare.
+the minimum period of each clock must fall from SS to TT to FF. Every
+shift model must have setup and hold arcs at ``scan_en`` against
+``clk``, and no function model any arc at it. The check also reads the
+abstract into the place-and-route tool with the technology LEF above and
+fails if the OVERLAP rectangles are lost, and places two copies in a trial
+top (see Two instances). ``make check-handoff-fails`` runs the check on
+four bad inputs and expects each to fail with its own message: an abstract
+with one M4 obstruction moved into the notch, an abstract with Pad blocked
+again, a netlist with one cell renamed to a spare, and an SS shift model
+with the arcs of ``scan_en`` taken out.
 
 Two instances
 -------------
@@ -522,16 +531,22 @@ ports        clock  figure, ps                 func SS  func FF  shift SS  shift
 ``scan_*``   pclk   hold                          39.7     35.6      39.7      35.6
 ``scan_*``   pclk   clock to output, latest      234.9    122.4     234.9     122.4
 ``scan_*``   pclk   clock to output, earliest    218.2    116.0     218.2     116.0
+``scan_en``  clk    setup                         none     none     466.8     215.4
+``scan_en``  clk    hold                          none     none     -78.2      -5.4
+``scan_en``  pclk   setup                         none     none     503.9     247.8
+``scan_en``  pclk   hold                          none     none    -280.1    -135.9
 ``presetn``  pclk   setup                        -40.4    -29.5     -40.4     -29.5
 ``rst_n``    clk    setup                       -189.7   -118.3    -189.7    -118.3
 ===========  =====  =========================  =======  =======  ========  ========
 
-No arc in any model: ``apb_paddr[0]``, ``apb_paddr[1]``, ``axi_rlast``, ``scan_en``.
+No arc in any model: ``apb_paddr[0]``, ``apb_paddr[1]``, ``axi_rlast``.
 
 The block does not read ``apb_paddr[1:0]`` (registers are words) or
-``axi_rlast``. ``scan_en`` is held by case analysis in both modes, so the
-chip times it as a static signal in each. The two resets have a setup arc
-only, to the first stage of their reset synchronizers.
+``axi_rlast``. The ``scan_*`` rows are those of the chains, and
+``scan_en`` has rows of its own. It is held at 0 in the function model, so
+the chip times it as a static signal there, and it is timed against both
+clocks in the shift model. The two resets have a setup arc only, to the
+first stage of their reset synchronizers.
 
 Power
 ~~~~~

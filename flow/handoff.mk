@@ -84,10 +84,16 @@ $(HANDOFF_DIR)/asap7_tech_overlap.lef: $(TECH_LEF)
 
 # Timing models, one session for each mode and corner with only that corner's
 # libraries, from the mode's constraints without the input driver, which the
-# chip gives, and with the final parasitics.
+# chip gives, and with the final parasitics. The shift models also leave
+# scan_en free of its case analysis. The chip times scan_en in shift, where it
+# switches between shift and capture at the shift clock, so those models need
+# its setup and hold arcs to the scan flops and clock gates. The function
+# models keep it at 0.
+model_free_ports_shift = scan_en
+
 $(HANDOFF_WORK)/wrp_%_model.sdc: constraints/wrp_%.sdc scripts/handoff_sdc.py
 	mkdir -p $(@D)
-	python3 scripts/handoff_sdc.py $< $@
+	python3 scripts/handoff_sdc.py $(foreach port,$(model_free_ports_$*),--free-port $(port)) $< $@
 
 define timing_model
 mkdir -p $(@D)
@@ -120,6 +126,7 @@ handoff-ports: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/wrp_$(mode)_ss.lib
 # mirrored, under a chip grid on Pad.
 HANDOFF_LEF ?= $(HANDOFF_DIR)/wrp.lef
 HANDOFF_NETLISTS ?= $(HANDOFF_DIR)/wrp.v $(HANDOFF_DIR)/wrp_pg.v
+handoff_model = $(or $(HANDOFF_MODEL_$(1)_$(2)),$(HANDOFF_DIR)/wrp_$(1)_$(2).lib)
 check-handoff: $(HANDOFF_FILES)
 	status=0; \
 	HANDOFF_TECH_LEF=$(abspath $(HANDOFF_DIR)/asap7_tech_overlap.lef) HANDOFF_LEF=$(abspath $(HANDOFF_LEF)) \
@@ -133,14 +140,15 @@ check-handoff: $(HANDOFF_FILES)
 	  $(foreach layer,$(HANDOFF_OPEN_LAYERS),--open-layer $(layer)) \
 	  $(foreach netlist,$(HANDOFF_NETLISTS),--netlist $(netlist)) \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--liberty $(mode) $(corner) \
-	    $(HANDOFF_DIR)/wrp_$(mode)_$(corner).lib $(reference_library_$(corner)))) \
+	    $(call handoff_model,$(mode),$(corner)) $(reference_library_$(corner)))) \
+	  --timed-port shift scan_en clk --static-port func scan_en \
 	  || status=1; \
 	exit $$status
 
 # The check must fail on the notch for the abstract with one obstruction
 # moved into the notch, on the chip grid for the abstract with Pad blocked,
-# and on the spare cells for a netlist in which one cell was renamed to a
-# spare.
+# on the spare cells for a netlist in which one cell was renamed to a spare,
+# and on scan_en for a slow shift model without its scan_en arcs.
 check-handoff-fails: $(HANDOFF_FILES)
 	awk '/^  OBS/ {obs = 1} obs && /LAYER M4 ;/ {m4 = 1} m4 && /RECT/ && !done {$$0 = "     RECT  140 140 150 150 ;"; done = 1} 1' \
 	  $(HANDOFF_DIR)/wrp.lef > $(HANDOFF_WORK)/wrp_notch.lef
@@ -157,3 +165,10 @@ check-handoff-fails: $(HANDOFF_FILES)
 	  > $(HANDOFF_WORK)/check_spare.log 2>&1
 	grep '^FAIL' $(HANDOFF_WORK)/check_spare.log
 	grep -q '^FAIL spare cells:' $(HANDOFF_WORK)/check_spare.log
+	awk '/^    pin\("scan_en"\)/ {pin = 1} pin && /^      timing\(\)/ {skip = 1} !skip {print} \
+	  skip && /^      }/ {skip = 0} pin && /^    }/ {pin = 0}' \
+	  $(HANDOFF_DIR)/wrp_shift_ss.lib > $(HANDOFF_WORK)/wrp_shift_ss_static.lib
+	! $(MAKE) --no-print-directory check-handoff HANDOFF_MODEL_shift_ss=$(HANDOFF_WORK)/wrp_shift_ss_static.lib \
+	  > $(HANDOFF_WORK)/check_scan_en.log 2>&1
+	grep '^FAIL' $(HANDOFF_WORK)/check_scan_en.log
+	grep -q '^FAIL liberty shift ss scan_en: no arc' $(HANDOFF_WORK)/check_scan_en.log

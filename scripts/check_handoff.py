@@ -228,6 +228,20 @@ def liberty_pins(library, cell):
     return pins, supplies
 
 
+def constraint_arcs(pin):
+    """Setup and hold arcs of an input pin at the least slews, as
+    {(kind, clock): ps}, the later of rise and fall."""
+    arcs = {}
+    for timing in children(pin, "timing") if pin else []:
+        kind = timing[2].get("timing_type", "").split("_")[0]
+        if kind not in ("setup", "hold"):
+            continue
+        tables = children(timing, "rise_constraint") + children(timing, "fall_constraint")
+        value = max(float(table[2]["values"][0].split(",")[0]) for table in tables)
+        arcs[(kind, timing[2].get("related_pin", ""))] = value
+    return arcs
+
+
 def conditions(text):
     found = {}
     for name in ("nom_process", "nom_temperature", "nom_voltage"):
@@ -261,6 +275,10 @@ def main():
     parser.add_argument("--liberty", nargs=4, action="append", default=[],
                         metavar=("MODE", "CORNER", "MODEL", "REFERENCE"),
                         help="timing model of a mode and a kit library of the same corner, slowest corner first")
+    parser.add_argument("--timed-port", nargs=3, action="append", default=[], metavar=("MODE", "PORT", "CLOCK"),
+                        help="port that the mode's models must give setup and hold against the clock, repeatable")
+    parser.add_argument("--static-port", nargs=2, action="append", default=[], metavar=("MODE", "PORT"),
+                        help="port without any arc in the mode's models, repeatable")
     options = parser.parse_args()
 
     failures = []
@@ -363,6 +381,30 @@ def main():
         missing = [port for port in sorted(all_ports) if port not in pins and port not in supplies]
         check(f"{name} ports", not missing,
               f"{len(pins)} pins and {len(supplies)} supplies, {len(missing)} ports missing {missing[:5]}")
+
+        # A port held by case analysis in one mode and timed in another,
+        # such as scan_en, must have arcs in the second mode's models only.
+        for port_mode, port, clock in options.timed_port:
+            if port_mode != mode:
+                continue
+            arcs = constraint_arcs(pins.get(port))
+            wanted = [kind for kind in ("setup", "hold") if (kind, clock) not in arcs]
+            found = ", ".join(f"{kind} {arcs[(kind, clock)]:.1f}" for kind in ("setup", "hold")
+                              if (kind, clock) in arcs)
+            others = sorted({related for _, related in arcs} - {clock})
+            detail = f"{found} ps against {clock} at the least slews" if found else f"no arc against {clock}"
+            if found and wanted:
+                detail += f", no {' or '.join(wanted)}"
+            if others:
+                detail += f", also arcs against {', '.join(others)}"
+            check(f"{name} {port}", not wanted, detail)
+        for port_mode, port in options.static_port:
+            if port_mode != mode:
+                continue
+            arcs = children(pins[port], "timing") if pins.get(port) else []
+            check(f"{name} {port}", port in pins and not arcs,
+                  f"{len(arcs)} arcs" if port in pins else "no such pin")
+
         figures = {pin_name: clock_to_output(library, pin) for pin_name, pin in pins.items()
                    if pin and pin[2].get("direction") == "output"}
         for pin_name, pin in pins.items():
@@ -371,6 +413,12 @@ def main():
                     table = children(timing, "rise_constraint")[0]
                     figures[f"{pin_name} period"] = float(table[2]["values"][0])
         latest.setdefault(mode, {})[corner_name] = figures
+
+    # every mode named for a port must have models
+    checked = {mode for mode, _, _, _ in options.liberty}
+    for port_mode, port in [(mode, port) for mode, port, _ in options.timed_port] + options.static_port:
+        if port_mode not in checked:
+            check(f"liberty {port_mode} {port}", False, f"no {port_mode} model to look at")
 
     # Clock-to-output and the minimum period must fall from each corner to the
     # next faster one in every mode. The same figure at two corners means that

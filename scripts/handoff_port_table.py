@@ -5,7 +5,9 @@ import re
 
 from check_handoff import OUTPUT_LOAD, children, interpolate, liberty_groups, liberty_pins
 
-INTERFACES = ("axi_", "pix_", "apb_", "scan_")
+# Rows by interface, in this order. A name that ends in "_" is a prefix, and
+# scan_en has its own rows since it reaches other pins than the scan inputs.
+INTERFACES = ("axi_", "pix_", "apb_", "scan_", "scan_en")
 FIGURES = ("setup", "hold", "clock to output, latest", "clock to output, earliest")
 
 
@@ -69,12 +71,18 @@ def port_figures(path, clock_slew, data_slew):
     return set(pins) - clocks, found
 
 
+def label(interface):
+    return f"``{interface}*``" if interface.endswith("_") else f"``{interface}``"
+
+
 def interface_of(port):
-    for prefix in INTERFACES:
-        if port.startswith(prefix):
-            return f"``{prefix}*``"
     name = re.sub(r"\[\d+\]$", "", port)
-    return f"``{name}``"
+    if name in INTERFACES:
+        return label(name)
+    for prefix in INTERFACES:
+        if prefix.endswith("_") and port.startswith(prefix):
+            return label(prefix)
+    return label(name)
 
 
 def main():
@@ -102,7 +110,7 @@ def main():
                 else:
                     cell[column] = max(value, cell.get(column, value))
 
-    order = {f"``{prefix}*``": index for index, prefix in enumerate(INTERFACES)}
+    order = {label(interface): index for index, interface in enumerate(INTERFACES)}
     lines = []
     for ports, clock in sorted(rows, key=lambda key: (order.get(key[0], len(order)), key[0], key[1])):
         for figure in FIGURES:
