@@ -152,6 +152,14 @@ hold-report: $(HOLD_DB)
 
 .PHONY: hold-report
 
+# worst paths, the advance net and the broadcast nets of the last whole
+# sign-off, for its run record
+PATH_REPORT_FROM ?= build/signoff-full
+path-report:
+	scripts/path_report.py $(PATH_REPORT_FROM) --work build/path-report
+
+.PHONY: path-report
+
 # The whole sign-off on the final layout, then the project's own checks and
 # the hand-off views.
 # The sign-off run takes about 36 GB: run nothing else large beside it.
