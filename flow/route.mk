@@ -1,6 +1,6 @@
 # Global and detailed routing
 
 # The platform's global-route adjustment (0.25 on every signal layer) stands.
-# Behind the tree the global route ends with three M6 edges over by a track,
-# at the pin edge of periphery bank 1 near the bottom of the core, and
-# detailed routing closes them, so the congestion map asks for nothing more.
+# Behind the tree the global route ends without overflow (run 018), and the
+# tightest gcell, beside periphery bank 1's pin edge near the bottom of the
+# core, asks 102% of what detailed routing fills, which it closes.
