@@ -2,9 +2,10 @@ Mutants of the top-level testbench
 ==================================
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
-control logic, and asks the benches to catch 26 and 14. We ran it four
+control logic, and asks the benches to catch 26 and 14. We ran it five
 times while the bench grew (``signoff run signoff/wrp.toml --only
-bench,mutants``, about 4 minutes each).
+bench,mutants``, about 4 minutes each in the first four, 7 minutes on four
+cores with coverage in the last).
 
 =================================================  ==========  ============
 bench                                              all (30)    control (20)
@@ -16,16 +17,19 @@ twelve runs, pixel checks only                     22          passed
   case
 + wide frame at the end of ``random2``, larger     27          17
   random frame first in ``random1``
++ fresh-fill queue frame in ``random2``,           28          18
+  fixed-latency blender frame in ``gradient``,
+  three passes around the reset sweep
 =================================================  ==========  ============
 
 The exact fill count catches a slot that is never released (slot 59's
 sequence gate stuck open), a false resolve conflict that leaks a slot, a
 pick pointer that races ahead and evicts cached tiles, and a touch compare
 stuck at 1. Each shows as extra fills in a frame that touches at most 60
-tiles, where every tile must be fetched exactly once. The two new frames
-catch the full flag of a periphery write queue and a sequence bit of an
-inset slot, as described below. Both sets now pass, so the mutant row has
-left ``signoff/pending``.
+tiles, where every tile must be fetched exactly once. The later frames
+catch the full flag of a periphery write queue, a sequence bit of an inset
+slot, the stage 2 hold of the mesh blender and a bank pointer that keeps
+its value through reset, as described below.
 
 Periphery write queue
 ---------------------
@@ -33,25 +37,31 @@ Periphery write queue
 With the full flag of periphery queue 1 stuck at 0, a fifth beat for bank 1
 overwrites the queue head. It needs the bank read in every cycle while five
 of its beats arrive. Bank 1 holds row parity 0 and word parity 1, and every
-footprint reads both row parities, so it is read whenever the source column
-``i`` has ``i & 7`` from 3 to 7. Within a line that lasts at most 14 pixels
-at the gradient bound, and a fill sends bank 1 one beat in four, so the
-fifth beat comes 16 cycles after the first.
+footprint reads both row parities, so banks 1 and 3 are read together,
+whenever the source column ``i`` has ``i & 7`` from 3 to 7. Within a line
+that lasts at most 14 pixels at the gradient bound, and a fill sends each
+bank one beat in four, so the fifth beat of a queue comes 16 beats after
+its first.
 
-The new last frame of ``random2`` is 1,920 x 8 with the periphery mesh
-shaped at both ends of a line. A line ends at column 959 and the next one
-starts at column 3, both moving 3/8 of a pixel per pixel, so bank 1 is read
-from 13 pixels before the wrap to 14 pixels after it. The periphery tiles
-of a line do not fit the cache, and at latency 2 the fills stream beats
-all the time. In ``random (2)`` queue 1 reaches four entries and
-``axi_rready`` falls for the next bank-1 beat. The mutant takes that beat
-instead, and the run hangs on a fill that never completes.
+The wide frame at the end of ``random2`` (1,920 x 8) wraps its lines from
+source column 959 to column 3, both ends moving 3/8 of a pixel per pixel,
+so banks 1 and 3 are read for up to 27 cycles in a row while fill beats
+stream. Bank 3 takes the beats two places after bank 1 in each group of
+four, so when the stretch begins late in a group, queue 3 fills first and
+holds R off before queue 1 can overflow. That was so for four of ten seeds,
+so its catch rested on the seed of ``random (2)``.
 
-Banks 1 and 3 are read together, and bank 3 takes the beats two places
-later in each group of four. When the stretch begins late in a group,
-queue 3 fills first and holds R off before queue 1 can overflow. That was
-so for four of the ten seeds that we tried on the frame alone, so the
-catch rests on the seed of ``random (2)``.
+The frame after it (384 x 48) makes the order fixed. Its periphery tiles
+fit the cache, so no fill is in flight before the line wrap, and the line
+after the wrap first needs a new tile row from pixel 98 on, which compare
+passes while bank read crosses the wrap. These fills start at beat 0 with
+both queues empty. Queue 1 then takes beats 1, 5, 9 and 13 and is offered
+beat 17 before queue 3 is offered beat 19, in each of lines 14, 30 and 46.
+We ran the mutant in the mutant check's own build on this frame alone with
+``random (2)``'s memory timing and seeds 1 to 12, and on the whole case
+with seeds 1 to 10, and every run failed. On the whole case the wide frame
+caught it for seven of the ten seeds and the new frame for the other three
+(1, 5 and 10), as a hang at its line 14.
 
 Slot 35
 -------
@@ -60,12 +70,120 @@ Bit 5 of inset slot 35's sequence number inverted releases the slot 32
 sequence numbers early whenever bit 5 of its last reference is 1. The pixel
 that still needs the tile is then less than 32 cycles from bank read, and
 the tile is lost only if the pick pointer reaches slot 35 in that time and a
-miss takes it. We drew 60 larger random frames (up to 20 cells and 200
-lines) and ran each against the mutant, and one of them caught it: seed 127,
-480 x 37 with the gaze at (119, 162). It catches the mutant with every seed
-and memory latency that we tried, but reliably only from the slot state
-after reset. After one to three other random frames it caught it in one of
-four tries, so the frame is frame 0 of ``random1``.
+miss takes it. The first frame of ``random1`` (seed 127 of the larger random
+frames, 480 x 37 with the gaze at (119, 162)) does this, and it caught the
+mutant with seeds 1 to 10 in the mutant check's own build.
+
+It does so only from the slot state after reset. Preceded by a frame of
+``k`` inset fills, for ``k`` from 0 to 63, it caught the mutant for ``k`` of
+0, 42, 49, 51 and 53 only. A catch from any start needs the pointer to meet
+many slots within 32 pixels of their early release, with a miss soon after
+to fill the slot. We built frames in which each line that straddles two
+tile rows fills one tile a column while the pointer trails the tiles of the
+row above as they are released (widths 160 to 320, source speeds 0.8 to
+1.2 pixels a pixel, heights 48 to 96). A probe of the tag array showed the
+pointer in lockstep with the releases over parts of those lines, at 8 to 14
+slots a frame, but 40 frames of this and of the random kind, each after 8
+pointer offsets and with the memory timing of ``random (1)`` and of
+``random (2)``, never caught the mutant. The catch therefore still rests on
+the slot state after reset, and the frame stays first in its case. This
+part of the work is open.
+
+Blender stage 2
+---------------
+
+With the hold condition of ``s2_valid`` stuck, stage 2 of the mesh
+blender takes stage 1's valid bit even while the blender waits for the
+vertex write register. That changes a vertex only when stage 2 is empty and
+stage 1 full at that moment. The blender waits only at the last component
+of a vertex whose word could not be written because the pixel stream read
+vertex words in the four cycles after the word before, and the operation
+after it must come exactly one cycle after the one before it, that is, the
+next column's first beat must arrive one cycle late. No run's memory timing
+gives that, because every run's mesh latency is either shorter (2 to 4
+cycles, the beats then wait in the buffer) or longer (24 cycles or more)
+than the 20 cycles that it needs.
+
+The third frame of ``gradient`` therefore sets its own memory timing (fill
+latency 2, no jitter, mesh delay 18). Each beat column then takes 33
+cycles, one more than a 32-pixel cell, and grid row 4 is blended while line
+32 streams from cached tiles, so the column phase moves through the cells
+by one cycle a column. Column 12 of 14 meets the hold, the duplicated
+operation adds mesh 3's term twice to the periphery dy of one vertex, and
+the pixels of line 97 show it. In the mutant check's own build it failed
+with seeds 1 to 4 and 16.
+
+Bank pointer reset
+------------------
+
+With the reset of periphery bank pointer 1 inverted, the pointer keeps its
+value through a core reset while the head pointer starts again at 0. A
+fill then completes only when bank 1's count, held value included, differs
+from the head. When the held value is one fill behind, each fill waits for
+bank 1 to finish the next one, and the block hangs on the first fill that
+a pixel waits for. The runs with core resets reset the block while it runs,
+at counts that the seed chooses, and the reset sweep ran before any frame.
+
+``reset_sweep`` now runs the case, the sweep, the case again, one core
+reset and the case a third time. Each pass takes 31 periphery fills, one
+below a multiple of 16 (the third frame of ``small`` is seed 4085 of the
+same kind of frame, chosen for that count), and the bench checks every
+frame's exact fill count in each pass. From a start of all zeros the pointer
+is one fill behind after the sweep, and from a start of all ones, which the
+mutant check uses, after the last reset. The mutant hung at pixel 45 of
+the next pass for seeds 1, 2 and 6 from both starts. From a random start
+the held value depends on the start, and the mutant hung for one of the
+three seeds that we tried.
+
+Bank enable of periphery bank 1
+-------------------------------
+
+With the macro enable of periphery bank 1 stuck at 1, the bank is also
+written in every cycle in which it is neither read nor has a queued beat,
+with the queue entry at the read pointer (the write enable is the inverse
+of a read). No output changes while ``scan_en`` is low, which it is in
+function mode and in every run:
+
+1. The queue is empty in such a cycle, so its read pointer equals its write
+   pointer and names the entry of the fourth latest push. That beat was
+   written to its address when it left the queue. A fill pushes four beats
+   to bank 1, at four different addresses ``{slot, row pair}``, and the next
+   fill of the same slot is allocated only after this fill has completed,
+   so the next push to the same address is at least four pushes later. The
+   idle write therefore puts back the data that the word already holds.
+2. A core reset loads all four entries with the address and data of the
+   last reset cycle. The address is word 0 of slot 0, because the beat
+   counters are 0 and fill entry 0 takes slot 0 from the pool during reset.
+   The first fill after the reset is also to slot 0, since the pool picks
+   slots 0 to 3 in order. Between its first and fourth bank-1 beats the
+   idle writes put the reset-time data into word 0. After the fourth beat
+   the entry at the read pointer is the first beat again, and the first
+   idle cycle writes it back. That cycle is the one in which the fill
+   completes, and no pixel reads bank 1 in it, because no other fill has
+   completed before this first one and a pixel that waits on it still holds
+   ``advance`` low through ``fill_pending`` in that cycle.
+3. Reads are unchanged. In a cycle without a read the macro's output is
+   undefined with or without the write, and the capture registers take the
+   output only in the cycle after a read.
+
+With ``scan_en`` high the mutant writes the bank during shift, which
+function mode excludes. The sign-off configuration holds ``scan_en`` at 0
+for the netlist as well.
+
+Refetch checks and small pitches
+--------------------------------
+
+The memory model's two refetch checks (a second fill of a tile in flight,
+a second fill within 48 cycles) knew a tile only by its address. The sixth
+frame of ``backtoback`` has an inset pitch of 4 tiles, so tile (c, 1) and
+tile (c + 4, 0) share an address and the same line fills both. The old
+bench failed both ``backtoback`` runs on it with 20 duplicate-fill errors
+each, although every pixel was right. The checks now know a tile by frame,
+layer and address, and allow an address as many fills as there are listed
+tiles at it. Both runs pass. With a deliberately broken tile list, in which
+the 29 row-1 tiles of that frame that share an address with a row-0 tile
+are left out, the new check fails (20 duplicate-fill errors, ``BENCH
+FAIL``).
 
 Survivors
 ---------
@@ -73,29 +191,34 @@ Survivors
 ==============================================  ==============================================
 mutant                                          why no run reaches it yet
 ==============================================  ==============================================
-``wrp_mesh_blend`` s2 hold condition stuck      needs the first beat of the next vertex column
-at 0                                            one cycle late just as three pixel reads hold
-                                                the vertex write; a fixed mesh latency of 20
-                                                gives that one-cycle gap at most columns, but
-                                                the reads then meet 2 of 32 column phases, and
-                                                no run blends enough columns while pixels
-                                                stream
-``wrp_tile_fetch`` compare of periphery slot    a pixel that hits slot 37 by corner p01 alone,
-37 loses the hit of corner p01                  is the last of its line, misses another tile,
-                                                and finds the pick pointer at 37
-``wrp_tile_fetch`` inset slot 49 touched by     only pixels outside the inset window reach it;
-corner p10 without a lookup                     they keep slot 49 in use longer, and a tag
-                                                comes back only if the pointer picks 49 in the
-                                                cycle in which such a pixel hits it
-``wrp_sram_256x128`` bank enable stuck at 1     an idle write rewrites the queue head to its own
-(control)                                       address with the data already there
-``wrp_tile_fetch`` one bank pointer reset       that bank's completion is ignored; shows only if
-value inverted (control)                        its last beat lags the other three while a pixel
-                                                waits on the fill
-``wrp_tile_fetch`` inset slot 23 touched by     as slot 49, and a touch of slot 23 by corner
-corner p10 inverted (control)                   p10 is lost, which releases it early only when
-                                                no other corner refers to it
+``wrp_tile_fetch`` compare of periphery slot    the hit of corner p01 alone puts slot 37 in use
+37 loses the hit of corner p01                  one cycle late. The pointer must pick 37 in that
+                                                cycle and the next pixel must not hit it, so
+                                                the pixel is the last of its line, straddles a
+                                                tile column and a tile row and misses another
+                                                corner. A probe over all 64 slots found no such
+                                                moment in four runs or in 35 frames built for it
+``wrp_tile_fetch`` inset slot 49 touched by     pixels outside the inset window also touch slot
+corner p10 without a lookup                     49 and keep it in use until a valid pixel with
+                                                the same sequence number leaves bank read. A
+                                                held slot only changes which slot the pointer
+                                                takes next, and shows as an extra fill only in a
+                                                frame that needs all 64 slots just then (743
+                                                such touches in ``random (1)``, none visible)
+``wrp_sram_256x128`` bank enable stuck at 1     equivalent in function mode, see above
+(control)
+``wrp_tile_fetch`` inset slot 23 touched by     a resolved p10 reference no longer refreshes
+corner p10 inverted (control)                   slot 23's sequence number, so the slot may be
+                                                released while the pixel is in flight. That
+                                                shows only if the pointer takes 23 and a miss
+                                                fills it in that window (175 lost touches in
+                                                ``random (1)``, none met by a pick). Pixels
+                                                outside the window touch slot 23 as they touch
+                                                slot 49 above
 ==============================================  ==============================================
 
-The three survivors of the "all" set each need one slot or one cycle phase
-at one moment, which no frame that we can write reaches on purpose.
+The three tag-array survivors each need the rotating pick pointer at one
+slot in one cycle. Which slot the pointer offers at a given pixel depends on
+the slot state when the frame starts, so a frame that reaches one of them
+from the state after reset would hold only as long as the frames before it
+stay as they are.

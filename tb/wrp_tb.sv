@@ -103,9 +103,16 @@ module wrp_tb;
     .scan_out    (scan_out)
   );
 
+  // Frame that the block works on, for the memory model. The block runs on
+  // past the last pixel of a cut frame, whose later tiles are not listed.
+  int fill_frame;
+
+  assign fill_frame = (u_consumer.done && last_frame_cut) ? -1 : u_consumer.frame;
+
   wrp_tb_axi_memory u_memory (
     .clk         (clk),
     .rst_n       (rst_n),
+    .frame       (fill_frame),
     .axi_arvalid (axi_arvalid),
     .axi_arready (axi_arready),
     .axi_arid    (axi_arid),
@@ -657,6 +664,8 @@ module wrp_tb;
   task automatic stream();
     bit completed;
     int generation;
+    stream_done = 1'b0;
+    stream_active = 1'b0;
     forever begin
       while (rst_n !== 1'b1 || presetn !== 1'b1)
         @(posedge rst_n or posedge presetn);
@@ -942,13 +951,20 @@ module wrp_tb;
   // fills issued while the measured window is output
   int window_fills [3] = '{0, 0, 0};
 
-  // Fills of each frame and layer. A frame's fills all come before its last
-  // pixel, and the next frame starts only after that pixel has left.
+  // Fills of each frame and layer in one pass of the frame sequence. A
+  // frame's fills all come before its last pixel, and the next frame starts
+  // only after that pixel has left.
   int frame_fills [MAX_FRAMES][2];
+  int pass_resets = 0;
 
-  initial
+  task automatic start_pass();
     foreach (frame_fills[frame, layer])
       frame_fills[frame][layer] = 0;
+    pass_resets = core_resets;
+  endtask
+
+  initial
+    start_pass();
 
   always @(posedge clk)
     if (rst_n === 1'b1 && axi_arvalid === 1'b1 && axi_arready === 1'b1 && (axi_arid == 2'd1 || axi_arid == 2'd2)
@@ -958,7 +974,7 @@ module wrp_tb;
   // Where a case lists the distinct tiles of each frame, they fit in the
   // cache, so each tile is filled exactly once in its frame.
   task automatic fill_checks();
-    if (!fill_counts || core_resets > 0)
+    if (!fill_counts || core_resets != pass_resets)
       return;
     for (int frame = 0; frame < frames; frame++)
       if (frame_fills[frame][0] != frame_tiles[frame][0] || frame_fills[frame][1] != frame_tiles[frame][1])
@@ -1005,8 +1021,22 @@ module wrp_tb;
       "core_reset": fork stream(); core_reset_agent(); join
       "apb_reset": fork stream(); apb_reset_agent(); join
       "both_reset": fork stream(); both_reset_agent(); join
+      // Three passes, with the sweep and then one core reset between them.
+      // Each pass takes one fill below a multiple of 16 per layer, so a fill
+      // pointer that keeps its value through reset is one fill behind after
+      // the sweep from a start of zeros, and after the last reset from a
+      // start of ones.
       "reset_sweep": begin
+        stream();
+        end_checks();
+        fill_checks();
         reset_sweep();
+        start_pass();
+        stream();
+        end_checks();
+        fill_checks();
+        core_reset(CORE_RESET_CYCLES);
+        start_pass();
         stream();
       end
       default: stream();

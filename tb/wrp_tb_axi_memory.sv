@@ -6,6 +6,7 @@ module wrp_tb_axi_memory
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  int           frame,
   input  logic         axi_arvalid,
   output logic         axi_arready,
   input  logic [1:0]   axi_arid,
@@ -96,24 +97,49 @@ module wrp_tb_axi_memory
     return -1;
   endfunction
 
-  // index of the burst whose beat goes next, or -1
   // A tile can leave the cache only after the pixel that fetched it has left
   // bank read, at least 67 cycles after its lookup, so a second fill of one
   // tile within 48 cycles means that a lookup missed a tile that was there.
+  // A tile is known by its frame, layer and address, and an address that n
+  // tiles of the frame share may be filled n times in that time.
   localparam int REFETCH_CYCLES = 48;
-  longint last_fill [2][logic [31:0]];
+  longint recent_fills [2][logic [31:0]][$];
+  int recent_frame = -1;
+
+  function automatic int tiles_sharing(int layer, logic [31:0] address);
+    if (!tile_lists)
+      return 1;
+    return tiles_at(frame, layer, address);
+  endfunction
 
   function automatic void check_refetch();
     int layer;
+    int sharing;
     if (axi_arid != 2'd1 && axi_arid != 2'd2)
       return;
+    if (frame != recent_frame) begin
+      recent_fills[0].delete();
+      recent_fills[1].delete();
+      recent_frame = frame;
+    end
+    if (frame < 0)
+      return;
     layer = int'(axi_arid) - 1;
-    if (last_fill[layer].exists(axi_araddr) && cycle - last_fill[layer][axi_araddr] < REFETCH_CYCLES)
-      report_error($sformatf("AXI: tile %08h of ID %0d fetched again %0d cycles after its last fill",
-                             axi_araddr, axi_arid, cycle - last_fill[layer][axi_araddr]));
-    last_fill[layer][axi_araddr] = cycle;
+    sharing = tiles_sharing(layer, axi_araddr);
+    if (sharing == 0) begin
+      report_error($sformatf("AXI: fill of %08h on ID %0d, which is no tile that frame %0d touches",
+                             axi_araddr, axi_arid, frame));
+      return;
+    end
+    while (recent_fills[layer][axi_araddr].size() > 0 && cycle - recent_fills[layer][axi_araddr][0] >= REFETCH_CYCLES)
+      void'(recent_fills[layer][axi_araddr].pop_front());
+    if (recent_fills[layer][axi_araddr].size() >= sharing)
+      report_error($sformatf("AXI: tile %08h of ID %0d in frame %0d fetched again %0d cycles after its last fill",
+                             axi_araddr, axi_arid, frame, cycle - recent_fills[layer][axi_araddr][0]));
+    recent_fills[layer][axi_araddr].push_back(cycle);
   endfunction
 
+  // index of the burst whose beat goes next, or -1
   function automatic int choose_burst(longint at_cycle);
     int candidates [3];
     int count;
@@ -165,9 +191,15 @@ module wrp_tb_axi_memory
         if (axi_araddr[7:0] != 8'h00)
           report_error($sformatf("AXI: fill address %08h on ID %0d not tile aligned", axi_araddr, id));
         // a second fill of a tile whose fill is in flight means two valid tags are equal
-        foreach (bursts[i])
-          if (bursts[i].id == axi_arid && bursts[i].address == axi_araddr)
+        if (frame >= 0) begin
+          int in_flight;
+          in_flight = 0;
+          foreach (bursts[i])
+            if (bursts[i].id == axi_arid && bursts[i].address == axi_araddr)
+              in_flight++;
+          if (in_flight > 0 && in_flight >= tiles_sharing(id - 1, axi_araddr))
             report_error($sformatf("AXI: duplicate fill of tile %08h on ID %0d while its first fill is in flight", axi_araddr, id));
+        end
       end
       default: report_error($sformatf("AXI: ARID %0d is not used by the block", id));
     endcase
@@ -186,6 +218,8 @@ module wrp_tb_axi_memory
       ar_pending = 1'b0;
       hold_cycles = 0;
       error_beats_since_reset = 0;
+      recent_fills[0].delete();
+      recent_fills[1].delete();
       reset_edges++;
       // the block's outputs clear within the synchronizer and port register delay
       if (reset_edges > 3) begin
@@ -234,7 +268,8 @@ module wrp_tb_axi_memory
           burst.address = {axi_araddr[31:4], 4'h0};
           burst.length = int'(axi_arlen);
           burst.beat = 0;
-          burst.ready = cycle + latency + random_range(0, jitter) + ((axi_arid == 2'd0) ? mesh_delay : 0);
+          burst.ready = cycle + frame_timing(frame, 0, latency) + random_range(0, frame_timing(frame, 1, jitter))
+                        + ((axi_arid == 2'd0) ? frame_timing(frame, 2, mesh_delay) : 0);
           serial_next++;
           bursts.push_back(burst);
           bursts_accepted[axi_arid]++;

@@ -10,6 +10,8 @@ package wrp_tb_pkg;
   localparam logic [31:0] MESH_REGION = 32'h1000_0000;
   localparam logic [31:0] FILL_MARK = 32'h4649_4C4C;
   localparam int INFO_WORDS = 3 * MAX_FRAMES + 5;
+  localparam int MAX_TILE_WORDS = 65536;
+  localparam logic [31:0] KEEP = 32'hFFFF_FFFF;
 
   // register addresses
   localparam logic [11:0] REG_CTRL = 12'h000;
@@ -55,6 +57,20 @@ package wrp_tb_pkg;
   // distinct tiles of each frame and layer, where the case lists them
   bit fill_counts = 1'b0;
   int frame_tiles [MAX_FRAMES][2];
+
+  // layer geometry of each frame, from its register writes
+  logic [31:0] frame_base [MAX_FRAMES][2];
+  logic [8:0]  frame_pitch [MAX_FRAMES][2];
+
+  // Tiles that the footprints of each frame touch, by fill address. Where a
+  // layer's pitch is smaller than the tile columns that it samples, tiles
+  // of different rows share an address, and the count says how many.
+  bit tile_lists = 1'b0;
+  logic [31:0] tile_words [0:MAX_TILE_WORDS-1];
+  int tile_sharing [logic [40:0]];
+
+  // memory timing that a frame sets for itself, or KEEP for the run's
+  logic [31:0] timing [0:3*MAX_FRAMES-1];
 
   // error log
   int error_count = 0;
@@ -119,8 +135,41 @@ package wrp_tb_pkg;
     return writes[index][31:0];
   endfunction
 
+  function automatic logic [40:0] tile_key(int frame, int layer, logic [31:0] address);
+    return {8'(frame), 1'(layer), address};
+  endfunction
+
+  function automatic logic [31:0] tile_address(int frame, int layer, logic [15:0] tag);
+    return frame_base[frame][layer] + {8'd0, 24'(int'(tag[15:8]) * int'(frame_pitch[frame][layer]) + int'(tag[7:0]))} * 32'd256;
+  endfunction
+
+  // tiles of a frame and layer that share the fill address, 0 for none
+  function automatic int tiles_at(int frame, int layer, logic [31:0] address);
+    logic [40:0] key;
+    key = tile_key(frame, layer, address);
+    return tile_sharing.exists(key) ? tile_sharing[key] : 0;
+  endfunction
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  // memory timing of a frame: 0 latency, 1 jitter, 2 mesh delay
+  function automatic int frame_timing(int frame, int item, int run_value);
+    if (frame < 0 || frame >= frames || timing[3 * frame + item] === KEEP)
+      return run_value;
+    return int'(timing[3 * frame + item]);
+  endfunction
+
   function automatic void load_case(string folder);
     logic [31:0] frame_size;
+    logic [31:0] base [2];
+    logic [8:0] pitch [2];
     int width_cells;
     int height;
 
@@ -130,11 +179,16 @@ package wrp_tb_pkg;
       writes[i] = '1;
     for (int i = 0; i < INFO_WORDS; i++)
       info[i] = '0;
+    for (int i = 0; i < 3 * MAX_FRAMES; i++)
+      timing[i] = KEEP;
+    tile_sharing.delete();
 
     $readmemh({folder, "/info.hex"}, info);
     $readmemh({folder, "/writes.hex"}, writes);
     $readmemh({folder, "/mesh.hex"}, mesh);
     $readmemh({folder, "/expected.hex"}, expected);
+    if (file_exists({folder, "/timing.hex"}))
+      $readmemh({folder, "/timing.hex"}, timing);
 
     frames = int'(info[0]);
     pixels = int'(info[1]);
@@ -150,17 +204,60 @@ package wrp_tb_pkg;
     while (write_count < MAX_WRITES && writes[write_count] !== '1)
       write_count++;
 
-    // frame geometry from the FRAME_SIZE writes
+    // frame geometry from the FRAME_SIZE, BASE and PITCH writes
     frame_size = '0;
+    base = '{'0, '0};
+    pitch = '{'0, '0};
     for (int frame = 0; frame < frames; frame++) begin
-      for (int i = 0; i < write_count; i++)
-        if (frame_of_write(i) == frame && address_of_write(i) == REG_FRAME_SIZE)
-          frame_size = data_of_write(i);
+      for (int i = 0; i < write_count; i++) begin
+        logic [31:0] data;
+        if (frame_of_write(i) != frame)
+          continue;
+        data = data_of_write(i);
+        case (address_of_write(i))
+          REG_FRAME_SIZE: frame_size = data;
+          REG_INSET_BASE: base[0] = data & 32'hFFFF_FF00;
+          REG_PERIPH_BASE: base[1] = data & 32'hFFFF_FF00;
+          REG_INSET_PITCH: pitch[0] = data[8:0];
+          REG_PERIPH_PITCH: pitch[1] = data[8:0];
+          default: ;
+        endcase
+      end
+      for (int layer = 0; layer < 2; layer++) begin
+        frame_base[frame][layer] = base[layer];
+        frame_pitch[frame][layer] = pitch[layer];
+      end
       width_cells = int'(frame_size[5:0]);
       height = int'(frame_size[26:16]);
       frame_width[frame] = 32 * ((width_cells == 0) ? 1 : width_cells);
       frame_height[frame] = (height == 0) ? 1 : height;
       frame_pixels[frame] = int'(info[4 + frame]);
+    end
+
+    // tiles.hex: for each frame, the inset and then the periphery, a count
+    // and that many tags {ty, tx}
+    tile_lists = file_exists({folder, "/tiles.hex"});
+    if (tile_lists) begin
+      int index;
+      for (int i = 0; i < MAX_TILE_WORDS; i++)
+        tile_words[i] = KEEP;
+      $readmemh({folder, "/tiles.hex"}, tile_words);
+      index = 0;
+      for (int list = 0; list < 2 * frames && tile_lists; list++) begin
+        int count;
+        count = int'(tile_words[index]);
+        if (tile_words[index] === KEEP || index + 1 + count > MAX_TILE_WORDS) begin
+          report_error($sformatf("case %s: tiles.hex ends before frame %0d", folder, list / 2));
+          tile_lists = 1'b0;
+        end else begin
+          for (int i = 1; i <= count; i++) begin
+            logic [40:0] key;
+            key = tile_key(list / 2, list % 2, tile_address(list / 2, list % 2, tile_words[index + i][15:0]));
+            tile_sharing[key] = tile_sharing.exists(key) ? tile_sharing[key] + 1 : 1;
+          end
+          index += 1 + count;
+        end
+      end
     end
 
     fill_counts = (info[4 + frames] == FILL_MARK);

@@ -249,6 +249,34 @@ def wrap_frame(mesh_space, slot):
                      (0x2A00_0000, 64), (0x4A00_0000, 128), reference_table())
 
 
+def queue_frame(mesh_space, slot):
+    """A frame of 384 x 48 in which fresh periphery fills stream while banks 1 and 3 are read.
+
+    A line ends at source column 183 and the next one starts at column 3,
+    both moving by 3/8 of a pixel per pixel, so word parity 1 is read from 14
+    pixels before the end of a line to 14 pixels into the next one. The
+    periphery tiles of a line fit the cache. The periphery dy is 2 pixels
+    lower over the first three cells, so line 14 first needs tile row 1 from
+    pixel 98 on, which compare reaches while bank read crosses from line 13
+    to line 14 (and likewise lines 30 and 46). Those fills start at beat 0
+    with empty write queues, so queue 1 is offered its fifth beat (beat 1 of
+    the second fill) before queue 3 is, and must hold R off.
+    """
+    cells = 12
+    height = 48
+    rows = ((height - 1) >> 5) + 2
+    dx = {0: 104, 1: -24, cells - 1: -113}
+
+    def vertex(c, r):
+        return 0, 0, dx.get(c, -241 if c >= cells else 0), -32 if c <= 2 else 0
+
+    base = slot_base(slot)
+    mesh_space.put(base, rows, vertex)
+    check_bounds(mesh_space, base, rows)
+    return registers(cells, height, (2000, 2000), (0, 0), REFERENCE_SHIFT, [base] * 4,
+                     (0x2C00_0000, 64), (0x4C00_0000, 128), reference_table())
+
+
 # case files
 
 def write_words(path, words, digits):
@@ -270,16 +298,26 @@ def write_mesh(path, beats):
 FILL_MARK = 0x46494C4C
 
 
-def distinct_tiles(frame, count):
+def frame_tiles(frame, count):
+    """Tags of the tiles that the footprints of the first count pixels touch, by layer."""
     tiles = (set(), set())
     for x, y in frame.positions(count):
         for layer, sample in enumerate(frame.samples(x, y)):
             if sample is not None:
                 tiles[layer].update(model.footprint_tags(sample))
-    return [len(t) for t in tiles]
+    return tiles
 
 
-def write_case(name, frames, mesh_space, pixel_limit=None, window=None, fill_counts=False):
+def distinct_tiles(frame, count):
+    return [len(t) for t in frame_tiles(frame, count)]
+
+
+# A frame may fix the memory model's timing while it runs, as latency,
+# jitter and mesh delay in cycles; None keeps the run's value.
+KEEP = model.MASK32
+
+
+def write_case(name, frames, mesh_space, pixel_limit=None, window=None, fill_counts=False, timing=None):
     folder = os.path.join(HERE, name)
     os.makedirs(folder, exist_ok=True)
     memory = model.Memory(mesh_space.beats)
@@ -290,6 +328,7 @@ def write_case(name, frames, mesh_space, pixel_limit=None, window=None, fill_cou
     expected = []
     clamps = []
     fills = []
+    tiles = []
 
     for k, values in enumerate(frames):
         for address in sorted(values):
@@ -304,6 +343,10 @@ def write_case(name, frames, mesh_space, pixel_limit=None, window=None, fill_cou
         counts.append(count)
         expected.extend(frame.pixels(count))
         clamps.append(int(frame.clamped))
+        # the block runs ahead of the last pixel of a cut frame, by less than a line
+        listed = frame_tiles(frame, min(frame.params.width * frame.params.height, count + frame.params.width))
+        for layer in listed:
+            tiles += [len(layer)] + sorted(layer)
         if fill_counts:
             fills.extend(distinct_tiles(frame, count))
 
@@ -315,6 +358,15 @@ def write_case(name, frames, mesh_space, pixel_limit=None, window=None, fill_cou
     write_words(os.path.join(folder, "writes.hex"), writes + [END_OF_WRITES], 16)
     write_words(os.path.join(folder, "expected.hex"), expected, 8)
     write_mesh(os.path.join(folder, "mesh.hex"), mesh_space.beats)
+    write_words(os.path.join(folder, "tiles.hex"), tiles, 4)
+    timing_path = os.path.join(folder, "timing.hex")
+    if timing:
+        words = []
+        for k in range(len(frames)):
+            words += [KEEP if v is None else v for v in timing.get(k, (None, None, None))]
+        write_words(timing_path, words, 8)
+    elif os.path.exists(timing_path):
+        os.remove(timing_path)
     print(f"{name:11} frames {len(frames)}  pixels {len(expected):6}  per frame {counts}  clamp {clamps}")
     return clamps
 
@@ -335,7 +387,7 @@ def reference_case():
     assert clamps == [0]
 
 
-def random_case(name, seed, kinds, ignored_bits, large_seed=None, wrap=False):
+def random_case(name, seed, kinds, ignored_bits, large_seed=None, wrap=False, queue=False):
     rng = random.Random(seed)
     mesh_space = MeshSpace()
     frames = random_frames(rng, mesh_space, kinds, ignored_bits)
@@ -344,6 +396,9 @@ def random_case(name, seed, kinds, ignored_bits, large_seed=None, wrap=False):
     if wrap:
         used = {(index << 4) // MESH_SLOT for index in mesh_space.beats}
         frames.append(wrap_frame(mesh_space, min(set(range(MESH_SLOTS)) - used)))
+    if queue:
+        used = {(index << 4) // MESH_SLOT for index in mesh_space.beats}
+        frames.append(queue_frame(mesh_space, min(set(range(MESH_SLOTS)) - used)))
     clamps = write_case(name, frames, mesh_space)
     assert not any(clamps)
 
@@ -365,7 +420,41 @@ def back_to_back_case():
         frames.append(registers(cells, height, gaze, (rng.randrange(256), rng.randrange(256)),
                                 rng.randint(8, 14), bases, random_image(rng), random_image(rng),
                                 random_table(rng)))
+
+    # The sixth frame has an inset pitch of 4 tiles while the inset spans 33
+    # tile columns. Its first line straddles tile rows 0 and 1, and tile
+    # (c, 1) has the fill address of tile (c + 4, 0), which the same line
+    # needs 32 pixels later.
+    base = slot_base(20)
+    mesh_space.put(base, 2, lambda c, r: (0, 0, 0, 0))
+    frames.append(registers(8, 8, (192, 185), (40, 90), 10, [base] * 4, (0x2D00_0000, 4),
+                            (0x4D00_0000, 100), random_table(rng)))
     write_case("backtoback", frames, mesh_space)
+
+
+# The blender holds a finished word while the pixel stream reads vertex
+# words, and its stage 2 must then keep its state. That matters only when the
+# first beat of the next column arrives one cycle after the last operation of
+# the column before, and the frame below makes that so in every column with
+# a fixed mesh latency of 20 cycles and no other traffic. Grid row 4 is
+# blended while line 32 streams, whose periphery tiles are cached, and each
+# column moves one cycle against the 32-cycle cell of the reads, so one of
+# its 14 columns meets the held word.
+BLEND_TIMING = (2, 0, 18)
+
+
+def blend_frame(mesh_space, first_slot):
+    cells = 26
+    height = 100
+    rows = ((height - 1) >> 5) + 2
+    bases = []
+    for m in range(4):
+        base = slot_base(first_slot + m)
+        mesh_space.put(base, rows, lambda c, r, m=m: (0, 0, 8 * m, 64 + 16 * m))
+        check_bounds(mesh_space, base, rows)
+        bases.append(base)
+    return registers(cells, height, (2000, 2000), (96, 160), REFERENCE_SHIFT, bases,
+                     (0x2E00_0000, 64), (0x4E00_0000, 128), reference_table())
 
 
 def gradient_case():
@@ -397,10 +486,17 @@ def gradient_case():
         registers(cells, height, (200, 24), (131, 59), REFERENCE_SHIFT, wild_bases,
                   (0x2200_0000, 64), (0x4200_0000, 32), table),
     ]
-    clamps = write_case("gradient", frames, mesh_space)
-    assert clamps == [0, 1]
+    frames.append(blend_frame(mesh_space, 5))
+    clamps = write_case("gradient", frames, mesh_space, timing={2: BLEND_TIMING})
+    assert clamps == [0, 1, 0]
 
 
+# The reset sweep run takes this case three times, with the sweep and one
+# core reset between the passes, so that those resets meet fill pointers
+# that have moved. Every tile of a frame fits in the cache
+# and is filled once, and the third frame (seed 4085 of the same kind of
+# frame) brings each layer to one fill below a multiple of 16 in a pass. A
+# pointer that keeps its value through reset then falls out of step.
 def small_case():
     rng = random.Random(5)
     mesh_space = MeshSpace()
@@ -412,7 +508,27 @@ def small_case():
             mesh_space.put(base, rows, smooth_mesh(rng))
         frames.append(registers(2, 40, gaze, pupil, 8 + 2 * n, bases, random_image(rng),
                                 random_image(rng), reference_table()))
-    write_case("small", frames, mesh_space)
+
+    rng = random.Random(4085)
+    bases = [slot_base(8 + m) for m in range(4)]
+    for base in bases:
+        mesh_space.put(base, rows, smooth_mesh(rng))
+    cells = rng.randint(1, 3)
+    height = rng.randint(8, 64)
+    frames.append(registers(cells, height, (rng.randrange(32 * cells), rng.randrange(height)),
+                            (rng.randrange(256), rng.randrange(256)), 10, bases, random_image(rng),
+                            random_image(rng), reference_table()))
+    write_case("small", frames, mesh_space, fill_counts=True)
+
+    fills = [0, 0]
+    register_file = model.RegisterFile()
+    for values in frames:
+        for address, data in values.items():
+            register_file.write(address, data)
+        counts = distinct_tiles(model.Frame(register_file.params(), model.Memory(mesh_space.beats)), None)
+        assert max(counts) <= 60
+        fills = [a + b for a, b in zip(fills, counts)]
+    assert fills[0] % 16 == 15 and fills[1] % 16 == 15, fills
 
 
 # Each frame touches at most 60 distinct tiles of each layer, a few below the
@@ -461,7 +577,7 @@ def capacity_case():
 def main():
     reference_case()
     random_case("random1", 1, ("inside", "edge", "near outside"), ignored_bits=False, large_seed=127)
-    random_case("random2", 2, ("corner", "far outside", "inside"), ignored_bits=True, wrap=True)
+    random_case("random2", 2, ("corner", "far outside", "inside"), ignored_bits=True, wrap=True, queue=True)
     back_to_back_case()
     gradient_case()
     small_case()
