@@ -17,3 +17,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 016,016-signoff-pass.rst,GDS and whole sign-off (make signoff),31.4,0.0,8.1,1,0,15128
 017,017-signoff-confirmed.rst,GDS and whole sign-off (make signoff),31.4,0.0,8.1,1,0,15128
 018,018-hold-and-spares.rst,GDS and whole sign-off (make signoff),18.8,0.0,9.4,0,0,14583
+019,019-release.rst,GDS and whole sign-off (make signoff --release),18.8,0.0,9.4,0,0,14583
