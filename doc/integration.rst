@@ -83,16 +83,15 @@ clock-pin slew              60 ps     the ASAP7 cells' limit
 =====  =======  ============  ==========  =========
 clock  corner   earliest, ps  latest, ps  skew, ps
 =====  =======  ============  ==========  =========
-clk    SS       241.6         322.4       80.8
-clk    TT       179.4         238.6       59.1
-clk    FF       143.7         191.3       47.7
-pclk   SS       106.4         132.6       26.2
-pclk   TT        76.2          96.3       20.1
-pclk   FF        59.4          75.8       16.3
+clk    SS       236.9         316.8       79.9
+clk    TT       174.1         232.1       58.0
+clk    FF       138.4         185.9       47.5
+pclk   SS        99.6         124.9       25.3
+pclk   TT        71.0          90.8       19.8
+pclk   FF        55.2          71.7       16.4
 =====  =======  ============  ==========  =========
 
-The figures come from the layout of the last whole sign-off run (see the
-README). The SRAMs hang on the register tree, so their clock pins count in
+The figures come from the layout of run 019, the release run. The SRAMs hang on the register tree, so their clock pins count in
 the same spread.
 
 Port timing
@@ -130,7 +129,14 @@ mode; the SRAMs are neither read nor written while it is high.
 The chains also carry the 93 spare flops (see Spare cells). They are
 stitched with the other ``clk`` flops, by location, so the eight ``clk``
 chains hold 2,727 or 2,728 flops each and stay balanced to one flop. The
-``pclk`` chain keeps its 87. A change that puts a spare flop to use
+``pclk`` chain keeps its 87. After the clock tree is built,
+``flow/scripts/scan_order.tcl`` stitches every chain again with the same
+flops and ports, so that it runs through the flops of one leaf of the tree
+after another. The next leaf is picked by distance and by the hold that a
+shift into it would need, because a neighbour on a leaf that parts from
+the current one high in the tree misses hold at FF and draws hold buffers.
+In run 019 this put 19,426 neighbours on a shared leaf, against 6,185 in
+the order by location. A change that puts a spare flop to use
 connects its ``D`` and adds loads to its ``QN``, and leaves ``SI``, ``SE``
 and the link from ``QN`` to the next flop as they are, so the chain stays
 whole.
@@ -139,7 +145,7 @@ Spare cells
 -----------
 
 The macro carries 825 spare cells for metal-only changes, about 1% of the
-80,292 cells of the placed design. They stand in 24 groups and are found by
+79,748 cells of the placed design. They stand in 24 groups and are found by
 name: every spare is an instance ``spare_<group>_<kind>_<n>``, for example
 ``spare_regs_nand2_3``, and its tie nets are ``spare_<group>_low_<n>``.
 ``flow/scripts/spare_cells.tcl`` places them right after the first global
@@ -300,7 +306,7 @@ The shift models differ from the function models by the arcs of
 ``scan_en``. The chip times ``scan_en`` in shift, where it switches between
 shift and capture at the shift clock, so the shift models are also built
 without its case analysis (``--free-port scan_en``), while the function
-models keep it at 0. ``scan_en`` drives the scan enable of the 21,814 scan
+models keep it at 0. ``scan_en`` drives the scan enable of the 21,907 scan
 flops and the 479 clock gates and the chip enables of the nine SRAMs, so
 the shift models have setup and hold arcs at ``scan_en`` against ``clk``
 and, through the ninth chain and the two gates on ``pclk``, against
@@ -326,11 +332,10 @@ the port budgets at the mean clock arrival. The netlists leave out fill,
 tap and decap cells. The SRAMs of the platform have no layout, so their
 cells are empty in the GDS.
 
-Spare cells are added to the layout by a later step, as instances named
-``spare_*`` spread over the L. Spare flops sit on the scan chains. The
-first line of ``wrp.v`` and ``wrp_pg.v`` is a comment that says so, and
-the rest is the netlist writer's output unchanged. The current layout has
-no spare cells.
+The layout carries 825 spare cells, 93 of them flops, as instances named
+``spare_*`` spread over the L (see Spare cells). Spare flops sit on the
+scan chains. The first line of ``wrp.v`` and ``wrp_pg.v`` is a comment
+that says so, and the rest is the netlist writer's output unchanged.
 
 ``make check-handoff`` holds the views to the layout. The LEF's size must
 equal the die of the final DEF. No pin, obstruction or OVERLAP rectangle
@@ -359,7 +364,7 @@ Two instances
 The chip has one ``wrp`` for each eye. Both are the same layout and the
 same views. The second may be a mirrored copy, for example so that both
 notches, and the post-processors in them, face the middle of the chip. The figures
-below come from the layout of run 017, the last whole sign-off run.
+below come from the layout of run 019, the release run.
 
 Orientation
 ~~~~~~~~~~~
@@ -511,32 +516,32 @@ which prints the table and writes it to
 ===========  =====  =========================  =======  =======  ========  ========
 ports        clock  figure, ps                 func SS  func FF  shift SS  shift FF
 ===========  =====  =========================  =======  =======  ========  ========
-``axi_*``    clk    setup                        -67.3    -60.9     -67.3     -60.9
-``axi_*``    clk    hold                         212.3    129.2     212.3     129.2
-``axi_*``    clk    clock to output, latest      517.1    276.9     517.1     276.9
-``axi_*``    clk    clock to output, earliest    375.9    210.5     375.9     210.5
-``pix_*``    clk    setup                        -83.3    -68.9     -83.3     -68.9
-``pix_*``    clk    hold                         167.9    117.5     167.9     117.5
-``pix_*``    clk    clock to output, latest      504.7    272.1     504.7     272.1
-``pix_*``    clk    clock to output, earliest    392.8    223.0     392.8     223.0
-``apb_*``    pclk   setup                         13.4     -2.3      13.4      -2.3
-``apb_*``    pclk   hold                          46.1     35.6      46.1      35.6
-``apb_*``    pclk   clock to output, latest      264.2    133.3     264.2     133.3
-``apb_*``    pclk   clock to output, earliest    231.3    119.8     231.3     119.8
-``scan_*``   clk    setup                        -80.6    -69.4     -80.6     -69.4
-``scan_*``   clk    hold                         199.5    130.2     199.5     130.2
-``scan_*``   clk    clock to output, latest      476.0    265.8     476.0     265.8
-``scan_*``   clk    clock to output, earliest    375.2    208.2     375.2     208.2
-``scan_*``   pclk   setup                         16.4     -2.4      16.4      -2.4
-``scan_*``   pclk   hold                          39.7     35.6      39.7      35.6
-``scan_*``   pclk   clock to output, latest      234.9    122.4     234.9     122.4
-``scan_*``   pclk   clock to output, earliest    218.2    116.0     218.2     116.0
-``scan_en``  clk    setup                         none     none     466.8     215.4
-``scan_en``  clk    hold                          none     none     -78.2      -5.4
-``scan_en``  pclk   setup                         none     none     503.9     247.8
-``scan_en``  pclk   hold                          none     none    -280.1    -135.9
-``presetn``  pclk   setup                        -40.4    -29.5     -40.4     -29.5
-``rst_n``    clk    setup                       -189.7   -118.3    -189.7    -118.3
+``axi_*``    clk    setup                        -44.7    -47.7     -44.7     -47.7
+``axi_*``    clk    hold                         199.7    127.6     199.7     127.6
+``axi_*``    clk    clock to output, latest      506.6    268.7     506.6     268.7
+``axi_*``    clk    clock to output, earliest    386.6    214.8     386.6     214.8
+``pix_*``    clk    setup                        -51.6    -54.9     -51.6     -54.9
+``pix_*``    clk    hold                         144.7    104.7     144.7     104.7
+``pix_*``    clk    clock to output, latest      555.0    288.7     555.0     288.7
+``pix_*``    clk    clock to output, earliest    392.7    216.5     392.7     216.5
+``apb_*``    pclk   setup                         19.7      3.4      19.7       3.4
+``apb_*``    pclk   hold                          51.5     34.2      51.5      34.2
+``apb_*``    pclk   clock to output, latest      269.6    134.7     269.6     134.7
+``apb_*``    pclk   clock to output, earliest    225.5    117.6     225.5     117.6
+``scan_*``   clk    setup                        -33.4    -49.3     -33.4     -49.3
+``scan_*``   clk    hold                         179.5    119.2     179.5     119.2
+``scan_*``   clk    clock to output, latest      475.2    273.0     475.2     273.0
+``scan_*``   clk    clock to output, earliest    394.8    217.4     394.8     217.4
+``scan_*``   pclk   setup                         10.2     -2.0      10.2      -2.0
+``scan_*``   pclk   hold                          45.0     34.3      45.0      34.3
+``scan_*``   pclk   clock to output, latest      237.8    122.3     237.8     122.3
+``scan_*``   pclk   clock to output, earliest    220.3    115.9     220.3     115.9
+``scan_en``  clk    setup                         none     none     485.0     251.2
+``scan_en``  clk    hold                          none     none     -91.4     -15.2
+``scan_en``  pclk   setup                         none     none     517.8     259.2
+``scan_en``  pclk   hold                          none     none    -292.5    -142.8
+``presetn``  pclk   setup                        -34.3    -25.8     -34.3     -25.8
+``rst_n``    clk    setup                       -183.2   -114.9    -183.2    -114.9
 ===========  =====  =========================  =======  =======  ========  ========
 
 No arc in any model: ``apb_paddr[0]``, ``apb_paddr[1]``, ``axi_rlast``.
@@ -551,10 +556,10 @@ first stage of their reset synchronizers.
 Power
 ~~~~~
 
-One copy draws 70.9 mW on the sustained workload, the reference frame of
+One copy draws 71.2 mW on the sustained workload, the reference frame of
 the testbench (50.9 us, with ``clk`` at 888 ps and ``pclk`` at 5 ns), in
 function mode at TT, the sign-off corner for power. The figure comes
-from the sign-off power run on the layout of run 017, with the final
+from the sign-off power run on the layout of run 019, with the final
 parasitics and the workload's switching activity. Two copies draw twice
 that.
 
@@ -562,10 +567,10 @@ that.
 part                     mW
 =======================  ========
 SRAMs (nine)             54.5
-registers                6.5
-logic                    5.1
-clock tree               4.8
-total                    70.9
+registers                6.6
+logic                    5.0
+clock tree               5.1
+total                    71.2
 of it, leakage           1.3
 =======================  ========
 
