@@ -85,9 +85,13 @@ row above as they are released (widths 160 to 320, source speeds 0.8 to
 pointer in lockstep with the releases over parts of those lines, at 8 to 14
 slots a frame, but 40 frames of this and of the random kind, each after 8
 pointer offsets and with the memory timing of ``random (1)`` and of
-``random (2)``, never caught the mutant. The catch therefore still rests on
-the slot state after reset, and the frame stays first in its case. This
-part of the work is open.
+``random (2)``, never caught the mutant. The top-level catch therefore
+still rests on the slot state after reset, and the frame stays first in
+its case.
+
+The unit run ``last_reference`` of the tile fetch catches the mutant from
+any start state, because its bench sets up the slot state itself (see Unit
+runs of the tag array below). It failed with each of seeds 1 to 7.
 
 Blender stage 2
 ---------------
@@ -188,37 +192,123 @@ FAIL``).
 Survivors
 ---------
 
-==============================================  ==============================================
-mutant                                          why no run reaches it yet
-==============================================  ==============================================
-``wrp_tile_fetch`` compare of periphery slot    the hit of corner p01 alone puts slot 37 in use
-37 loses the hit of corner p01                  one cycle late. The pointer must pick 37 in that
-                                                cycle and the next pixel must not hit it, so
-                                                the pixel is the last of its line, straddles a
-                                                tile column and a tile row and misses another
-                                                corner. A probe over all 64 slots found no such
-                                                moment in four runs or in 35 frames built for it
-``wrp_tile_fetch`` inset slot 49 touched by     pixels outside the inset window also touch slot
-corner p10 without a lookup                     49 and keep it in use until a valid pixel with
-                                                the same sequence number leaves bank read. A
-                                                held slot only changes which slot the pointer
-                                                takes next, and shows as an extra fill only in a
-                                                frame that needs all 64 slots just then (743
-                                                such touches in ``random (1)``, none visible)
-``wrp_sram_256x128`` bank enable stuck at 1     equivalent in function mode, see above
-(control)
-``wrp_tile_fetch`` inset slot 23 touched by     a resolved p10 reference no longer refreshes
-corner p10 inverted (control)                   slot 23's sequence number, so the slot may be
-                                                released while the pixel is in flight. That
-                                                shows only if the pointer takes 23 and a miss
-                                                fills it in that window (175 lost touches in
-                                                ``random (1)``, none met by a pick). Pixels
-                                                outside the window touch slot 23 as they touch
-                                                slot 49 above
-==============================================  ==============================================
+=============================  ==========================================  ==========================
+mutant                         why no top-level run reaches it             unit run that catches it
+=============================  ==========================================  ==========================
+``wrp_tile_fetch`` compare of  the hit of corner p01 alone puts slot 37    ``compare_use``
+periphery slot 37 loses the    in use one cycle late. The pointer must
+hit of corner p01              pick 37 in that cycle and the next pixel
+                               must not hit it, so the pixel is the last
+                               of its line, straddles a tile column and a
+                               tile row and misses another corner. A
+                               probe over all 64 slots found no such
+                               moment in four runs or in 35 frames built
+                               for it
+``wrp_tile_fetch`` inset slot  pixels outside the inset window also touch  ``no_lookup``
+49 touched by corner p10       slot 49 and keep it in use until a valid
+without a lookup               pixel with the same sequence number leaves
+                               bank read. A held slot only changes which
+                               slot the pointer takes next, and shows as
+                               an extra fill only in a frame that needs
+                               all 64 slots just then (743 such touches
+                               in ``random (1)``, none visible)
+``wrp_sram_256x128`` bank      equivalent in function mode, see above      none
+enable stuck at 1 (control)
+``wrp_tile_fetch`` inset slot  a resolved p10 reference no longer          ``no_lookup``
+23 touched by corner p10       refreshes slot 23's sequence number, so
+inverted (control)             the slot may be released while the pixel
+                               is in flight. That shows only if the
+                               pointer takes 23 and a miss fills it in
+                               that window (175 lost touches in
+                               ``random (1)``, none met by a pick).
+                               Pixels outside the window touch slot 23
+                               as they touch slot 49 above
+=============================  ==========================================  ==========================
+
+The sign-off's mutant check does not count the unit runs. Its extra benches
+must be benches of the top, and ``tile_fetch_tb`` is a bench of one unit,
+so the check's counts stay at 28 of 30 and 18 of 20.
 
 The three tag-array survivors each need the rotating pick pointer at one
 slot in one cycle. Which slot the pointer offers at a given pixel depends on
-the slot state when the frame starts, so a frame that reaches one of them
-from the state after reset would hold only as long as the frames before it
-stay as they are.
+the slot state when the frame starts, so a top-level frame that reaches one
+of them from the state after reset would hold only as long as the frames
+before it stay as they are.
+
+Unit runs of the tag array
+--------------------------
+
+The unit bench of the tile fetch (``tests/unit/tile_fetch_tb.sv``) drives
+the lookups itself, so it can build the slot state that each tag-array
+mutant needs instead of waiting for the pointer to get there. It now also
+holds the unit to a slot model built from ``ref_out`` and the fill requests
+alone. Each pixel holds the slots of its tiles from ``ref_out`` until it
+leaves the bank address stage. A slot that takes a new tile while a pixel
+in flight holds it is an error, and so is a tile in flight that a later
+pixel finds in another slot, a sequence number that does not count the
+advances, or a fill address fetched more or less often than pixels found
+it in a new slot (an idle slot may be refilled in place).
+
+Each directed run sweeps the 64 slots in random order. A trial starts with
+up to 300 random pixels, so the pick pointer and the pool start anywhere.
+After a frame start it loads a row of 60 tiles, two to a pixel, and lets
+the pixels leave. The first two load pixels empty all four pool entries, so
+the four slots that took no tile are the pool, and a slot in the pool after
+one load must take a tile in the next (the slot-choice check). Pixels that
+hit 59 of the tiles then hold their slots, and the slot under test is the
+only one that a pick can take, wherever the pointer stands. Random holds
+are off from the load on, because a pixel held in resolve gives back the
+pick that the trigger aims at.
+
+==================  ==========================================================
+run                 trigger
+==================  ==========================================================
+``compare_use``     a pixel whose p01 alone hits the slot, with p00 on the tile
+                    left of it and p10 and p11 missing, then a miss two pixels
+                    later. The compare must put the slot in use before the
+                    pick that the misses start.
+``no_lookup``       a miss waits for a free slot while the last valid pixel on
+                    the tile leaves, just as a bubble on the tile reaches
+                    resolve. The waiting pick takes the slot, so a valid pixel
+                    three later must miss the tile. A bubble that touches the
+                    slot makes the tag valid again inside the pool, and the
+                    next miss refills the slot under that pixel.
+``last_reference``  the last reference to the slot has bit 5 of its sequence
+                    number set, and the pixel 32 before it holds the slot too.
+                    Two misses follow 3 and 5 pixels after that pixel leaves,
+                    so a release 32 numbers early hands the slot to the second
+                    miss. ``+release_bit`` moves the test to bit 3 or 4.
+==================  ==========================================================
+
+``tests/unit/run_mutants.py`` applies each of the four edits to a copy of
+``rtl/`` under the build folder (``BUILD``, two builds at a time), builds
+the bench through ``tests/unit/Makefile`` and expects the run to fail. It
+also expects the unmodified RTL to pass all three runs, and exits 1
+otherwise. The edits take the change text of the mutant check's listing.
+For the two touch mutants the listing names only the expression, and the
+edit changes the term of corner p10 (``c == 2``) for slots 49 and 23, the
+term that the check's mutated netlist changes. With seed 1::
+
+    clean        compare_use     passes              2.4 s
+    clean        no_lookup       passes              2.2 s
+    clean        last_reference  passes              2.0 s
+    compare_37   compare_use     caught              2.2 s  footprint errors: 1, slot model errors: 1, tag array errors: 1
+    touch_49     no_lookup       caught              2.1 s  footprint errors: 4, slot model errors: 1, tag array errors: 1
+    touch_23     no_lookup       caught              2.1 s  footprint errors: 4, slot model errors: 1, tag array errors: 1
+    sequence_35  last_reference  caught              2.2 s  footprint errors: 18, slot model errors: 5, tag array errors: 5
+    all mutants caught, clean runs pass
+
+The whole script took 4 minutes 33 seconds, nearly all of it in the five
+builds. In each caught run the slot model reports the slot given to a fresh
+tile while a pixel in flight holds it, and that pixel's footprint then
+reads the new tile. The bench's own check on the unit's allocation signals
+fires one cycle earlier. With seeds 2 to 7 every mutant failed again and
+the unmodified RTL passed all three runs. The unmodified RTL also passed
+single runs with fill latencies of 4 and 100 cycles, with bit 3 and bit 4
+releases, and with three sweeps after prefixes of up to 2,000 pixels. The random frames of the same
+bench also pass with the new checks (120,067 pixels, 382 refills). For the
+slot 23 mutant with seed 2 a random prefix had already lost the slot. An
+allocation on corner p10 put no touch on it, so its reservation was never
+cleared, and the slot-choice check failed when it took no tile in two
+loads. With the edit of slot 37 made a no-op, the script reported the
+mutant as surviving and exited 1.

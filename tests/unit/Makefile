@@ -1,4 +1,4 @@
-# Unit testbenches of the register file, APB bridge, filters and output stage.
+# Unit testbenches of the register file, APB bridge, filters, output stage and tile fetch.
 # Each bench is built by the simulator into BUILD and run once; make fails on any failure.
 
 ROOT  := $(abspath ../..)
@@ -6,14 +6,18 @@ BUILD ?= $(ROOT)/build/units
 RTL   := $(ROOT)/rtl
 CELLS := $(ROOT)/tests/unit/ICGx1_ASAP7_75t_R.sv
 COMMON := $(RTL)/wrp_pkg.sv $(CELLS) $(RTL)/wrp_clock_gate.sv $(RTL)/wrp_sync.sv $(RTL)/wrp_reset_sync.sv
+FETCH := $(RTL)/wrp_tile_fetch.sv $(RTL)/wrp_bank_read.sv $(RTL)/wrp_bank_queue.sv $(RTL)/wrp_sram_256x128.sv \
+         $(ROOT)/macros/fakeram_256x128.v
 SIM   := verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style -O2 \
          --x-assign unique --x-initial unique
 SEED  ?= 1
 RUN   := +verilator+seed+$(SEED) +verilator+rand+reset+2
 
-UNITS := bilinear composite falloff_32 falloff_64 falloff_128 pix_out regs_32 regs_64 regs_128 apb_bridge_clocks
+FETCH_RUNS := compare_use no_lookup last_reference
+UNITS := bilinear composite falloff_32 falloff_64 falloff_128 pix_out regs_32 regs_64 regs_128 apb_bridge_clocks \
+         $(addprefix tile_fetch_,$(FETCH_RUNS))
 
-.PHONY: all lint apb_bridge $(UNITS)
+.PHONY: all lint apb_bridge tile_fetch $(UNITS)
 all: lint $(UNITS)
 
 define bench
@@ -34,6 +38,11 @@ $(eval $(call bench,regs_32,tb_regs,$(RTL)/wrp_regs.sv,-GDEPTH=32,))
 $(eval $(call bench,regs_64,tb_regs,$(RTL)/wrp_regs.sv,-GDEPTH=64,))
 $(eval $(call bench,regs_128,tb_regs,$(RTL)/wrp_regs.sv,-GDEPTH=128,))
 $(eval $(call bench,apb_bridge,tb_apb_bridge,$(RTL)/wrp_apb_bridge.sv $(RTL)/wrp_regs.sv,,))
+$(eval $(call bench,tile_fetch,tile_fetch_tb,$(FETCH),,))
+
+# directed runs of the tag array, each over all 64 slots
+$(addprefix tile_fetch_,$(FETCH_RUNS)): tile_fetch_%: $(BUILD)/tile_fetch/Vtile_fetch_tb
+	$< $(RUN) +directed=$*
 
 # the bridge on unrelated clock pairs: function clocks, a slower core, the shift clocks
 BRIDGE_CLOCKS := 889:5000 883:5011 889:4127 1777:3001 10000:10000
