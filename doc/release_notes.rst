@@ -102,7 +102,8 @@ Estimates and what was not checked
   stuck at 1, is argued equivalent in function mode. The other three each
   need the tag array's pick pointer at one slot in one cycle, and the catch
   of an inset slot's sequence bit holds only from the slot state after
-  reset (``runs/mutants.rst``).
+  reset. Unit runs of the tile fetch, which the sign-off does not count,
+  catch all four from any start state (``runs/mutants.rst``).
 - ``advance`` is formed in the lower left quadrant, 55 um left of and
   34 um below the inner corner, not at the corner as the plan places its
   source. It meets timing with 130.9 ps to spare at SS
