@@ -185,3 +185,4 @@ check-fails:
 .PHONY: check-fails
 
 include flow/handoff.mk
+include eco/eco.mk

@@ -76,8 +76,9 @@ address     register            access  fields
 0x034       ``INSET_PITCH``     shadow  [8:0] tiles per image row
 0x038       ``PERIPH_BASE``     shadow  [31:8] address of the periphery image
 0x03C       ``PERIPH_PITCH``    shadow  [8:0] tiles per image row
-0x200+4i    ``FALLOFF[i]``      shadow  [8:0] table entry ``i``, 0 <= i < 32; a write stores
-                                        ``min(wdata[8:0], 256)``
+0x200+4i    ``FALLOFF[i]``      shadow  [8:0] table entry ``i``, 0 <= i < 32; a write of 0
+                                        to 256 is stored as it is, one above 256 is refused
+                                        (release 1.0 stored ``min(wdata[8:0], 256)``)
 ==========  ==================  ======  =====================================================
 
 All fields not listed read 0 and ignore writes. Every register resets to 0.
@@ -97,7 +98,15 @@ is set
 access to an unlisted address                   ``apb_pslverr``; reads return 0
 any access while the core is in reset           ``apb_pslverr`` at once; reads return 0
 write of ``FRAME_COUNT``                        ``apb_pslverr``; nothing changes
+write of ``FALLOFF[i]`` with ``wdata[8:0]``     ``apb_pslverr``; the entry keeps its
+above 256                                       value (release 1.1; 1.0 stored 256)
 ==============================================  ======================================
+
+Bits 31:9 of a ``FALLOFF[i]`` write are ignored: only ``wdata[8:0]`` decides
+whether it is refused. A write refused for two reasons (above 256 while
+``COMMIT`` is set) gives one ``apb_pslverr``. A falloff weight above 1.0 is a
+software fault, which release 1.1 reports where release 1.0 hid it by the
+clamp; every other register and response is the same in both.
 
 The core's reset state reaches the APB side through a two-flop
 synchronizer, so "while the core is in reset" is as seen from ``pclk``: a

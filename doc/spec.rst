@@ -299,8 +299,10 @@ follow the same formula, which then gives ``seg = 0``) and the table
     w    = T[N-1]                                                 if seg >= N - 1
     w    = T[seg] + (((T[seg+1] - T[seg]) * frac + 128) >>> 8)    otherwise
 
-A table write stores ``min(wdata[8:0], 256)``, so ``w`` lies in 0 to 256. Outside
-the inset window ``w = 0``.
+A table write of ``wdata[8:0]`` from 0 to 256 stores it as it is; a write of
+257 or more is refused with ``apb_pslverr`` and the entry keeps its value
+(release 1.1). Release 1.0 stored ``min(wdata[8:0], 256)``. Either way ``w``
+lies in 0 to 256. Outside the inset window ``w = 0``.
 
 Compositor
 ----------
@@ -318,7 +320,9 @@ Frame parameters are written to shadow registers. Setting ``CTRL.COMMIT``
 arms a copy of the whole shadow set (falloff table included) to the active
 set. While ``CTRL.COMMIT`` is set, a write to any shadowed register is
 refused with ``apb_pslverr`` and changes nothing, so software must wait for
-the bit to clear before it writes the next set. Reads are always allowed.
+the bit to clear before it writes the next set. A falloff table write above
+256 is refused too (release 1.1), with one error where both reasons meet.
+Reads are always allowed.
 
 A frame starts when ``CTRL.RUN`` is set and either a commit is armed or a
 set has been committed before. At frame start the raster:

@@ -1,0 +1,63 @@
+# Release 1.1: the falloff range change as patches on a copy of the frozen
+# sources, and as a metal-only ECO on release 1.0's routed database.
+
+ECO_DIR ?= build/eco
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+# what the patches may touch, copied whole
+ECO_COPIED = rtl model tb tests/unit tests/model tests/reset
+ECO_COPIED_FILES := $(shell find $(ECO_COPIED) -type f 2>/dev/null)
+
+.PHONY: eco-src
+
+# The copy is made again whenever a patch or a copied file changes, so it
+# always equals the committed sources with the patches applied.
+eco-src: $(ECO_SRC)/.patched
+
+$(ECO_SRC)/.patched: $(ECO_PATCHES) $(ECO_COPIED_FILES) eco/eco.mk
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
+	for p in $(ECO_PATCHES); do \
+	  patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_SRC) < $$p || exit 1; \
+	done
+	! find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep .
+	touch $@
+
+# synthesis of the patched RTL, the reference of the ECO's equivalence
+ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(SYNTH_RTL))
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SRC)/.patched
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_DIR)/synth SYNTH_RTL="$(ECO_RTL)"
+
+# The ECO stage starts from release 1.0's routed database, which make
+# rebuilds exactly, and writes 6_1_fill.odb of its own flow variant. The
+# flow's final report and GDS merge then write 6_final.* as for 1.0.
+ECO_WORK = $(ECO_DIR)/flow
+ECO_STAGES = $(abspath $(ECO_WORK))/results/asap7/wrp/eco
+ECO_THREADS ?= 8
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=eco \
+  OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(ECO_THREADS) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+  SDC_FILE=$(abspath $(FLOW_SDC))
+
+.PHONY: eco eco-route
+
+$(ECO_STAGES)/6_1_fill.odb: $(STAGES)/6_final.odb $(STAGES)/6_final.sdc flow/scripts/eco_falloff.tcl
+	mkdir -p $(ECO_STAGES)
+	rm -f $(ECO_STAGES)/6_*
+	cp $(STAGES)/6_final.odb $(ECO_STAGES)/6_0_start.odb
+	cp $(STAGES)/6_final.sdc $(ECO_STAGES)/6_0_start.sdc
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_falloff.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $@
+	cp $(STAGES)/6_final.sdc $(ECO_STAGES)/6_1_fill.sdc
+	cp $(STAGES)/6_final.sdc $(ECO_STAGES)/6_final.sdc
+
+eco-route: $(ECO_STAGES)/6_1_fill.odb
+
+$(ECO_STAGES)/6_final.odb: $(ECO_STAGES)/6_1_fill.odb
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+
+eco: $(ECO_STAGES)/6_final.odb
