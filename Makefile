@@ -5,6 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 # synthesis, and the tools that run each step
 -include tools/flow.mk
 -include tools/checks.mk
+-include tools/eco_bench.mk
 
 # layout flow
 SYNTH_NETLIST ?= build/synth/wrp.v
@@ -135,11 +136,12 @@ CLOCK_SPEF ?= $(STAGES)/6_final.spef
 CLOCK_SLEW_LIMIT ?= 60
 CLOCK_SKEW_LIMIT ?= 100
 CLOCK_INSERTION_LIMIT ?= 400
+CLOCK_LOG ?= 6_clock_report
 clock-report: $(CLOCK_DB)
 	STAGE_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF))) \
 	  CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
 	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) FLOW_CONSTRAINTS=$(abspath constraints/wrp_func.sdc) \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(CLOCK_LOG)
 
 # hold buffers by kind of path, and the clock arrival difference and distance
 # between scan chain neighbours, at the fast corner
@@ -160,11 +162,13 @@ path-report:
 
 .PHONY: path-report
 
-# The whole sign-off on the final layout, then the project's own checks and
-# the hand-off views.
-# The sign-off run takes about 36 GB: run nothing else large beside it.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
-# the figures.
+# Release 1.0: the whole sign-off on the final layout and the project's own
+# checks. Release 1.1 then follows from it (eco/eco.mk): the ECO, its
+# sign-off with the release bars, its own checks and the hand-off views.
+# Each sign-off run takes about 36 GB, so they run one after the other, and
+# nothing else large should run beside them.
+# SIGNOFF_ARGS=--record (and ECO_SIGNOFF_ARGS="--release --record") renew
+# runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 signoff: finish
 	status=0; \
@@ -175,7 +179,7 @@ signoff: finish
 	$(MAKE) --no-print-directory check-reset || status=1; \
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=build/signoff-full/layout/final.v || status=1; \
 	scripts/check_fails.sh final || status=1; \
-	$(MAKE) --no-print-directory handoff check-handoff check-handoff-fails || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # each own check on a bad input, expected to fail

@@ -61,3 +61,33 @@ $(ECO_STAGES)/6_final.odb: $(ECO_STAGES)/6_1_fill.odb
 	$(ECO_ORFS) do-gds
 
 eco: $(ECO_STAGES)/6_final.odb
+
+# The whole sign-off of release 1.1, its own checks on the ECO's layout
+# (not the floorplan check, which reads the placed design that the ECO keeps),
+# the 1.0 bench on the ECO's netlist, and the hand-off views of 1.1. Release
+# 1.0's sign-off (make signoff) runs first, since the slack table compares
+# the two.
+ECO_SIGNOFF_ARGS ?= --release
+ECO_SIGNOFF = build/signoff-eco
+ECO_CHECKS = build/checks/eco
+
+.PHONY: signoff-eco eco-endpoints
+
+eco-endpoints:
+	scripts/eco_endpoints.py build/signoff-full $(ECO_SIGNOFF) --work $(ECO_DIR)/endpoints > $(ECO_DIR)/endpoints.rst
+	cat $(ECO_DIR)/endpoints.rst
+
+signoff-eco: eco-synth
+	$(MAKE) --no-print-directory eco
+	status=0; \
+	signoff run signoff/wrp_eco.toml --out $(ECO_SIGNOFF) $(ECO_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory clock-report CLOCK_DB=$(ECO_STAGES)/6_final.odb CLOCK_SPEF=$(ECO_STAGES)/6_final.spef \
+	  CLOCK_LOG=6_clock_report_eco || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_PLACED=$(ECO_STAGES)/6_final.odb SCAN_WORK=$(ECO_CHECKS)/scan || status=1; \
+	$(MAKE) --no-print-directory check-reset RESET_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" \
+	  RESET_WORK=$(ECO_CHECKS)/reset || status=1; \
+	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(ECO_SIGNOFF)/layout/final.v || status=1; \
+	$(MAKE) --no-print-directory eco-old-bench ECO_NETLIST=$(ECO_SIGNOFF)/layout/final.v || status=1; \
+	$(MAKE) --no-print-directory eco-endpoints || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff check-handoff-fails STAGES=$(ECO_STAGES) || status=1; \
+	exit $$status

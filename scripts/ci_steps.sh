@@ -35,6 +35,11 @@ step() {
 step signoff-function signoff run signoff/wrp.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 step model python3 -m pytest -q tests/model
 
+# release 1.1: the same on the patched copy, and the patched model's tests
+step eco-source make eco-src
+step signoff-eco-function signoff run signoff/wrp_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco-ci
+step eco-model python3 -m pytest -q build/eco/src/tests/model
+
 # synthesis and the layout flow through placement, with its checks
 step flow make ci-flow
 step place make place
