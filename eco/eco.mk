@@ -91,3 +91,11 @@ signoff-eco: eco-synth
 	$(MAKE) --no-print-directory eco-endpoints || status=1; \
 	$(MAKE) --no-print-directory handoff check-handoff check-handoff-fails STAGES=$(ECO_STAGES) || status=1; \
 	exit $$status
+
+# close-up of the ECO's new nets for the documents
+.PHONY: eco-picture
+eco-picture: $(ECO_STAGES)/6_final.odb
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS))" \
+	  DEF_IN=$(ECO_STAGES)/6_final.def IMAGE_OUT=$(ECO_STAGES)/eco.png openroad -gui -exit flow/scripts/eco_picture.tcl
+	convert $(ECO_STAGES)/eco.png -resize 640x640 -colors 32 PNG8:doc/images/eco.png
