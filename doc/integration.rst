@@ -199,6 +199,24 @@ so no spare enters a channel either. A change inside a channel draws on
 the groups beyond the banks, and the far end of a channel lies up to 92 um
 from the nearest group.
 
+Release 1.1 puts 12 spares of the ``regs`` group to use for the falloff
+range check (``flow/scripts/eco_falloff.tcl``). They lost dont_touch and
+drive nets named ``eco_falloff_*``. The other 813 spares, all spare flops
+included, are as in release 1.0.
+
+================================  ==================================  ====================================
+spare                             net driven                          function
+================================  ==================================  ====================================
+``spare_regs_nand2_0`` to ``_3``  ``eco_falloff_any01`` to ``any67``  OR of write data bit pairs 7:0
+``spare_regs_nor2_0``, ``_1``     ``eco_falloff_none03``, ``none47``  write data bits 3:0 and 7:4 all zero
+``spare_regs_ao21_0``             ``eco_falloff_in_range``            write data 8:0 at most 256
+``spare_regs_nand2_4``            ``eco_falloff_write_held``          shadow write and in range, inverted
+``spare_regs_inv_0``              ``eco_falloff_table_write``         table write, to both decode halves
+``spare_regs_nand2_5``            ``eco_falloff_table_miss``          table hit and shadow write, inverted
+``spare_regs_nor2_2``             ``eco_falloff_over_write``          table write above 256
+``spare_regs_ao21_1``             ``eco_falloff_error_next``          next state of the error register
+================================  ==================================  ====================================
+
 A data-flow group spans six rows and an area group four, each about 3 um
 wide. The groups stand at these points after placement (the lower left
 corner of the die is the origin):
@@ -252,8 +270,6 @@ layout                   ``wrp.gds``                        copy of the flow's f
 abstract                 ``wrp.lef``                        the place-and-route tool's abstract with every
                                                             layer blocked, cut to the L and opened on Pad
                                                             by ``scripts/handoff_lef.py``
-technology LEF           ``asap7_tech_overlap.lef``         the platform's technology LEF with its OVERLAP
-                                                            layer enabled
 timing, function mode    ``wrp_func_ss.lib``,               ``write_timing_model``, one session for each
                          ``wrp_func_tt.lib``,               mode and corner
                          ``wrp_func_ff.lib``                (``flow/scripts/handoff_timing.tcl``)
@@ -274,7 +290,10 @@ manifest                 ``MANIFEST``                       size in bytes and SH
 
 The views are build products and are never committed. A release quotes
 their ``MANIFEST`` in its run record, so that a copy handed to the chip can
-be traced to the layout it came from.
+be traced to the layout it came from. Only the files of the ``MANIFEST``
+are handed over. ``build/handoff/work/`` holds the checks' own files,
+among them a copy of the kit's technology LEF made at run time, and no
+file of the kit is a view.
 
 The abstract covers the whole L. Every layer from the implants to M9 is
 blocked over it, and the pins stay where the layout put them, on the edges
@@ -283,11 +302,31 @@ block on Pad and lands on the M9 supply pins through V9. With Pad blocked,
 the chip's power grid generator refuses to connect them (see Two
 instances). The tool writes the bounding square, so the notch is cut out of
 each obstruction afterwards, and the two rectangles of the L are added on
-the OVERLAP layer to tell the chip's placer that the notch is free. A
-reader drops OVERLAP rectangles, with only a warning, unless its technology
-LEF defines a layer of type OVERLAP. The platform's LEF has that layer
-commented out, and the hand-off carries a copy with the layer enabled. The
+the OVERLAP layer to tell the chip's placer that the notch is free. The
 abstract declares ``SYMMETRY X Y``, so the chip may place it mirrored.
+
+The chip's technology LEF must define the layer of those rectangles, by
+its name and type, among its other layers::
+
+    LAYER OVERLAP
+      TYPE OVERLAP ;
+    END OVERLAP
+
+A reader that lacks the layer drops the rectangles with only a warning, and
+then takes the block for the whole square. The name must be ``OVERLAP``,
+because the abstract refers to the layer by name, and the type must be
+``OVERLAP``, or the rectangles are read as obstructions of an ordinary
+layer. The kit's technology LEF (``asap7_tech_1x_201209.lef``) has these
+three lines commented out, so a chip that reads the plain kit file loses
+the outline. The layer must also be read as part of the technology. The
+place-and-route tool of this flow ignores it in a LEF read after the
+technology as a cell library, and takes it from a second LEF read as
+technology (``read_lef -tech``).
+
+The hand-off carries no technology LEF. The project's own definition is
+``flow/scripts/handoff_overlap.lef``, and ``make check-handoff`` puts it
+into a copy of the kit's technology LEF ahead of the first layer, at run
+time in ``build/handoff/work/tech_overlap.lef``, and reads that copy.
 
 The timing models describe both modes at the three library sets of the
 platform: SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C). Each
@@ -351,12 +390,13 @@ the minimum period of each clock must fall from SS to TT to FF. Every
 shift model must have setup and hold arcs at ``scan_en`` against
 ``clk``, and no function model any arc at it. The check also reads the
 abstract into the place-and-route tool with the technology LEF above and
-fails if the OVERLAP rectangles are lost, and places two copies in a trial
-top (see Two instances). ``make check-handoff-fails`` runs the check on
-four bad inputs and expects each to fail with its own message: an abstract
-with one M4 obstruction moved into the notch, an abstract with Pad blocked
-again, a netlist with one cell renamed to a spare, and an SS shift model
-with the arcs of ``scan_en`` taken out.
+fails if the OVERLAP rectangles are lost, and places four copies, one in
+each orientation, in a trial top (see Two instances). ``make
+check-handoff-fails`` runs the check on five bad inputs and expects each
+to fail with its own message: an abstract with one M4 obstruction moved
+into the notch, an abstract with Pad blocked again, a netlist with one
+cell renamed to a spare, an SS shift model with the arcs of ``scan_en``
+taken out, and the run-time technology LEF without the OVERLAP layer.
 
 Two instances
 -------------
@@ -396,10 +436,13 @@ The outline is a whole number of the kit's steps on both axes: 257.04 um is
 4,760 sites of 0.054 um, 952 rows of 0.27 um and 5,355 tracks of 0.048 um
 on M4 and M5. The pins sit on tracks at 0.012 um plus a multiple of
 0.048 um from the lower left corner, as the platform's tracks do from the
-die origin. Mirroring moves them to 0.036 um plus a multiple of 0.048 um,
-so a mirrored copy must sit 0.024 um (or 0.072, 0.12 and so on) off the
-grid of the first one. Its cells must also stay on the chip's sites and
-rows. Both hold where the lower left corner of the placed copy is at:
+die origin. Mirroring about the vertical axis (MY) moves the M5 pins of the
+horizontal edges to 0.036 um plus a multiple of 0.048 um in x, and
+mirroring about the horizontal axis (MX) does the same to the M4 pins of
+the vertical edges in y. R180 does both. A mirrored copy must
+therefore sit 0.024 um (or 0.072, 0.12 and so on) off the grid of the first
+one along each mirrored axis. Its cells must also stay on the chip's sites
+and rows. Both hold where the lower left corner of the placed copy is at:
 
 =============  ==============================  ==============================
 orientation    x from the die origin, um       y from the die origin, um
@@ -413,16 +456,30 @@ R180           0.216 plus a multiple of 0.432  1.08 plus a multiple of 2.16
 Here 0.432 um is the common step of the sites and the M5 tracks, and
 2.16 um that of the rows and the M4 tracks. ``place_macro`` moves a
 mirrored copy onto the tracks by itself, but by 0.024 um, which leaves its
-cells off the sites. Give it a location from the table instead.
+cells off the sites (MY) or the rows (MX). Give it a location from the
+table instead.
 
-``make check-handoff`` places an R0 copy at (8.64, 8.64) um and an MY copy
-at (274.536, 8.64) um in a trial top (``flow/scripts/handoff_pair.tcl``).
-It fails unless every signal pin of both lies on a track of its layer, both
-copies stand on the sites and rows, and a chip grid on Pad (straps 2 um
-wide at a pitch of 21.6 um) lands on ``VDD`` and ``VSS`` of both copies.
-Each copy gets 102 vias on ``VDD`` and 96 on ``VSS`` there. The same trial
-passed for MX and R180 at locations from the table, and failed on the
-sites for an MY copy at the location that ``place_macro`` chose.
+``make check-handoff`` places four copies side by side in a trial top
+(``flow/scripts/handoff_pair.tcl``), under a chip grid on Pad (straps 2 um
+wide at a pitch of 21.6 um) that runs across all of them:
+
+=============  ======================  ==============================
+orientation    lower left corner, um   vias from the grid, VDD / VSS
+=============  ======================  ==============================
+R0             (8.64, 8.64)            102 / 96
+MY             (274.536, 8.64)         102 / 96
+MX             (540.0, 9.72)           102 / 96
+R180           (805.896, 9.72)         102 / 96
+=============  ======================  ==============================
+
+It fails unless, for every copy, each signal pin lies on a track of its
+layer, the copy stands on the sites and rows, its OVERLAP rectangles leave
+the notch free in the corner given in the orientation table, no pin or
+obstruction enters that notch, the ``axi_*``, ``pix_*`` and other pins lie
+on the edges given there, and the grid lands on ``VDD`` and ``VSS`` with
+no via in the notch. The check reads the placed shapes through the tool's
+own transform of each orientation. With ``place_macro`` left to choose,
+an MY copy failed on the sites and an MX copy on the rows.
 
 Supply pins and keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -448,6 +505,9 @@ length                y = 2.151 to 254.889 um left of the notch (6 of each
                       5 ``VDD``)
 centres, MY and R180  257.04 um less the R0 figure: ``VSS`` at 11.88 um
                       and ``VDD`` at 22.68 um plus multiples of 21.6 um
+length, MX and R180   257.04 um less the R0 figure: y = 2.151 to
+                      254.889 um beside the notch, y = 129.52 to
+                      254.889 um over it
 ====================  ==================================================
 
 Measured from its own lower left corner, a mirrored copy's straps thus lie

@@ -19,15 +19,18 @@ reference_library_tt = $(LIBERTY_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 reference_library_ff = $(LIBERTY_DIR)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
 HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),wrp_$(mode)_$(corner).lib))
 
-HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,wrp.gds wrp.lef asap7_tech_overlap.lef $(HANDOFF_MODELS) \
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,wrp.gds wrp.lef $(HANDOFF_MODELS) \
   wrp.v wrp_pg.v wrp.spef wrp_func.sdc wrp_shift.sdc)
 
 .PHONY: handoff check-handoff check-handoff-fails handoff-ports
 
 handoff: $(HANDOFF_DIR)/MANIFEST
 
-# size and SHA-256 of every view, for the run record
-$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) scripts/handoff_manifest.py
+# Size and SHA-256 of every view, for the run record. A views folder from
+# release 1.0 still holds its edited copy of the kit's technology LEF, which
+# must not ship, so it goes first.
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) scripts/handoff_manifest.py flow/handoff.mk
+	rm -f $(HANDOFF_DIR)/asap7_tech_overlap.lef
 	python3 scripts/handoff_manifest.py --out $@ $(HANDOFF_FILES)
 
 # layout and parasitics as the flow wrote them
@@ -75,13 +78,6 @@ $(HANDOFF_DIR)/wrp.lef: $(HANDOFF_WORK)/wrp_abstract.lef $(STAGES)/6_final.def s
 	python3 scripts/handoff_lef.py --abstract $< --def $(STAGES)/6_final.def \
 	  $(foreach layer,$(HANDOFF_OPEN_LAYERS),--open-layer $(layer)) --out $@
 
-# The platform's technology LEF has its OVERLAP layer commented out, and a
-# reader drops the L's rectangles without it.
-$(HANDOFF_DIR)/asap7_tech_overlap.lef: $(TECH_LEF)
-	mkdir -p $(@D)
-	sed -e 's/^#\(LAYER OVERLAP\)/\1/' -e 's/^#\(  TYPE OVERLAP ;\)/\1/' -e 's/^#\(END OVERLAP\)/\1/' $< > $@
-	grep -q '^  TYPE OVERLAP ;' $@
-
 # Timing models, one session for each mode and corner with only that corner's
 # libraries, from the mode's constraints without the input driver, which the
 # chip gives, and with the final parasitics. The shift models also leave
@@ -121,18 +117,32 @@ handoff-ports: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/wrp_$(mode)_ss.lib
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,ss ff,--model $(mode) $(corner) $(HANDOFF_DIR)/wrp_$(mode)_$(corner).lib))
 	cat $(HANDOFF_WORK)/port_timing.rst
 
+# The kit's technology LEF has its OVERLAP layer commented out, and a reader
+# drops the L's OVERLAP rectangles without it. The chip's technology LEF must
+# define the layer. The check reads the kit's file with the project's own
+# definition put in ahead of its first layer, because this reader ignores a
+# layer in a later LEF read as a library.
+HANDOFF_OVERLAP_LEF = flow/scripts/handoff_overlap.lef
+HANDOFF_TECH_LEF ?= $(HANDOFF_WORK)/tech_overlap.lef
+
+$(HANDOFF_WORK)/tech_overlap.lef: $(TECH_LEF) $(HANDOFF_OVERLAP_LEF)
+	mkdir -p $(@D)
+	awk 'FNR == NR {if (/^LAYER /) layer = 1; if (layer) text = text $$0 "\n"; if (/^END /) layer = 0; next} \
+	  /^LAYER / && !done {printf "%s\n", text; done = 1} 1' $(HANDOFF_OVERLAP_LEF) $(TECH_LEF) > $@
+	test "$$(grep -c '^ *TYPE OVERLAP *;' $@)" = 1
+
 # Outline, pins, spare cells and timing models against the layout, the
-# abstract as the place-and-route tool reads it, and two copies of it, one
-# mirrored, under a chip grid on Pad.
+# abstract as the place-and-route tool reads it, and four copies of it, one in
+# each orientation, under a chip grid on Pad.
 HANDOFF_LEF ?= $(HANDOFF_DIR)/wrp.lef
 HANDOFF_NETLISTS ?= $(HANDOFF_DIR)/wrp.v $(HANDOFF_DIR)/wrp_pg.v
 handoff_model = $(or $(HANDOFF_MODEL_$(1)_$(2)),$(HANDOFF_DIR)/wrp_$(1)_$(2).lib)
-check-handoff: $(HANDOFF_FILES)
+check-handoff: $(HANDOFF_FILES) $(HANDOFF_TECH_LEF)
 	status=0; \
-	HANDOFF_TECH_LEF=$(abspath $(HANDOFF_DIR)/asap7_tech_overlap.lef) HANDOFF_LEF=$(abspath $(HANDOFF_LEF)) \
+	HANDOFF_TECH_LEF=$(abspath $(HANDOFF_TECH_LEF)) HANDOFF_LEF=$(abspath $(HANDOFF_LEF)) \
 	  $(ORFS) run $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_read_lef.tcl RUN_LOG_NAME_STEM=read_lef \
 	  || status=1; \
-	HANDOFF_TECH_LEF=$(abspath $(HANDOFF_DIR)/asap7_tech_overlap.lef) HANDOFF_LEF=$(abspath $(HANDOFF_LEF)) \
+	HANDOFF_TECH_LEF=$(abspath $(HANDOFF_TECH_LEF)) HANDOFF_LEF=$(abspath $(HANDOFF_LEF)) \
 	  PAIR_NETLIST=$(abspath $(HANDOFF_WORK)/wrp_pair.v) PAIR_GRID_LAYER=$(firstword $(HANDOFF_OPEN_LAYERS)) \
 	  $(ORFS) run $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_pair.tcl RUN_LOG_NAME_STEM=pair \
 	  || status=1; \
@@ -148,8 +158,9 @@ check-handoff: $(HANDOFF_FILES)
 # The check must fail on the notch for the abstract with one obstruction
 # moved into the notch, on the chip grid for the abstract with Pad blocked,
 # on the spare cells for a netlist in which one cell was renamed to a spare,
-# and on scan_en for a slow shift model without its scan_en arcs.
-check-handoff-fails: $(HANDOFF_FILES)
+# on scan_en for a slow shift model without its scan_en arcs, and on the L
+# outline for a technology LEF without the OVERLAP layer.
+check-handoff-fails: $(HANDOFF_FILES) $(HANDOFF_TECH_LEF)
 	awk '/^  OBS/ {obs = 1} obs && /LAYER M4 ;/ {m4 = 1} m4 && /RECT/ && !done {$$0 = "     RECT  140 140 150 150 ;"; done = 1} 1' \
 	  $(HANDOFF_DIR)/wrp.lef > $(HANDOFF_WORK)/wrp_notch.lef
 	! $(MAKE) --no-print-directory check-handoff HANDOFF_LEF=$(HANDOFF_WORK)/wrp_notch.lef > $(HANDOFF_WORK)/check_notch.log 2>&1
@@ -172,3 +183,9 @@ check-handoff-fails: $(HANDOFF_FILES)
 	  > $(HANDOFF_WORK)/check_scan_en.log 2>&1
 	grep '^FAIL' $(HANDOFF_WORK)/check_scan_en.log
 	grep -q '^FAIL liberty shift ss scan_en: no arc' $(HANDOFF_WORK)/check_scan_en.log
+	sed '/^LAYER OVERLAP/,/^END OVERLAP/d' $(HANDOFF_TECH_LEF) > $(HANDOFF_WORK)/tech_no_overlap.lef
+	! $(MAKE) --no-print-directory check-handoff HANDOFF_TECH_LEF=$(HANDOFF_WORK)/tech_no_overlap.lef \
+	  > $(HANDOFF_WORK)/check_overlap.log 2>&1
+	grep -E '^FAIL|FLW-090[36]' $(HANDOFF_WORK)/check_overlap.log
+	grep -q 'FLW-0903.*lost its OVERLAP' $(HANDOFF_WORK)/check_overlap.log
+	grep -q 'FLW-0906.*u_r180 has no OVERLAP rectangles' $(HANDOFF_WORK)/check_overlap.log

@@ -1,0 +1,10 @@
+# The layer of the L outline's OVERLAP rectangles in wrp.lef
+VERSION 5.8 ;
+BUSBITCHARS "[]" ;
+DIVIDERCHAR "/" ;
+
+LAYER OVERLAP
+  TYPE OVERLAP ;
+END OVERLAP
+
+END LIBRARY
