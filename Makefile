@@ -167,7 +167,8 @@ path-report:
 # sign-off with the release bars, its own checks and the hand-off views.
 # Each sign-off run takes about 36 GB, so they run one after the other, and
 # nothing else large should run beside them.
-# SIGNOFF_ARGS=--record (and ECO_SIGNOFF_ARGS="--release --record") renew
+# SIGNOFF_ARGS=--record and ECO_SIGNOFF_ARGS=--record (a run without the
+# release bars, which compare with the record) renew
 # runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 signoff: finish
