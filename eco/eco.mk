@@ -44,15 +44,17 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: eco eco-route
 
-$(ECO_STAGES)/6_1_fill.odb: $(STAGES)/6_final.odb $(STAGES)/6_final.sdc flow/scripts/eco_falloff.tcl
+ECO_BASE = $(abspath $(FLOW_WORK))/results/asap7/wrp/base
+
+$(ECO_STAGES)/6_1_fill.odb: $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.sdc flow/scripts/eco_falloff.tcl
 	mkdir -p $(ECO_STAGES)
 	rm -f $(ECO_STAGES)/6_*
-	cp $(STAGES)/6_final.odb $(ECO_STAGES)/6_0_start.odb
-	cp $(STAGES)/6_final.sdc $(ECO_STAGES)/6_0_start.sdc
+	cp $(ECO_BASE)/6_final.odb $(ECO_STAGES)/6_0_start.odb
+	cp $(ECO_BASE)/6_final.sdc $(ECO_STAGES)/6_0_start.sdc
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_falloff.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $@
-	cp $(STAGES)/6_final.sdc $(ECO_STAGES)/6_1_fill.sdc
-	cp $(STAGES)/6_final.sdc $(ECO_STAGES)/6_final.sdc
+	cp $(ECO_BASE)/6_final.sdc $(ECO_STAGES)/6_1_fill.sdc
+	cp $(ECO_BASE)/6_final.sdc $(ECO_STAGES)/6_final.sdc
 
 eco-route: $(ECO_STAGES)/6_1_fill.odb
 
@@ -89,7 +91,7 @@ signoff-eco: eco-synth
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(ECO_SIGNOFF)/layout/final.v || status=1; \
 	$(MAKE) --no-print-directory eco-old-bench ECO_NETLIST=$(ECO_SIGNOFF)/layout/final.v || status=1; \
 	$(MAKE) --no-print-directory eco-endpoints || status=1; \
-	$(MAKE) --no-print-directory handoff check-handoff check-handoff-fails STAGES=$(ECO_STAGES) || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff check-handoff-fails HANDOFF_STAGES=$(ECO_STAGES) || status=1; \
 	exit $$status
 
 # close-up of the ECO's new nets for the documents

@@ -1,8 +1,10 @@
 # Hand-off views of the routed block for chip integration
 
 HANDOFF_DIR ?= build/handoff
+# the flow results that the views are made from
+HANDOFF_STAGES ?= $(STAGES)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
-HANDOFF_DB = $(STAGES)/6_final.odb
+HANDOFF_DB = $(HANDOFF_STAGES)/6_final.odb
 HANDOFF_THREADS ?= 4
 HANDOFF_RUN = LOG_DIR=$(abspath $(HANDOFF_WORK)) NUM_CORES=$(HANDOFF_THREADS)
 TECH_LEF = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef
@@ -34,11 +36,11 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) scripts/handoff_manifest.py flow/hando
 	python3 scripts/handoff_manifest.py --out $@ $(HANDOFF_FILES)
 
 # layout and parasitics as the flow wrote them
-$(HANDOFF_DIR)/wrp.gds: $(STAGES)/6_final.gds $(HANDOFF_DB)
+$(HANDOFF_DIR)/wrp.gds: $(HANDOFF_STAGES)/6_final.gds $(HANDOFF_DB)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/wrp.spef: $(STAGES)/6_final.spef $(HANDOFF_DB)
+$(HANDOFF_DIR)/wrp.spef: $(HANDOFF_STAGES)/6_final.spef $(HANDOFF_DB)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -51,7 +53,7 @@ $(HANDOFF_DIR)/wrp_%.sdc: constraints/wrp_%.sdc
 # integrator how to find the spare cells.
 SPARE_NOTE = // Spare cells are the instances named spare_*. Spare flops sit on the scan chains.
 
-$(HANDOFF_DIR)/wrp.v: $(STAGES)/6_final.v $(HANDOFF_DB)
+$(HANDOFF_DIR)/wrp.v: $(HANDOFF_STAGES)/6_final.v $(HANDOFF_DB)
 	mkdir -p $(@D)
 	{ printf '%s\n' '$(SPARE_NOTE)'; cat $<; } > $@
 
@@ -74,8 +76,8 @@ $(HANDOFF_WORK)/wrp_abstract.lef: $(HANDOFF_DB) flow/scripts/handoff_abstract.tc
 	  $(ORFS) run $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_abstract.tcl RUN_LOG_NAME_STEM=abstract
 	test -s $@
 
-$(HANDOFF_DIR)/wrp.lef: $(HANDOFF_WORK)/wrp_abstract.lef $(STAGES)/6_final.def scripts/handoff_lef.py
-	python3 scripts/handoff_lef.py --abstract $< --def $(STAGES)/6_final.def \
+$(HANDOFF_DIR)/wrp.lef: $(HANDOFF_WORK)/wrp_abstract.lef $(HANDOFF_STAGES)/6_final.def scripts/handoff_lef.py
+	python3 scripts/handoff_lef.py --abstract $< --def $(HANDOFF_STAGES)/6_final.def \
 	  $(foreach layer,$(HANDOFF_OPEN_LAYERS),--open-layer $(layer)) --out $@
 
 # Timing models, one session for each mode and corner with only that corner's
@@ -94,18 +96,18 @@ $(HANDOFF_WORK)/wrp_%_model.sdc: constraints/wrp_%.sdc scripts/handoff_sdc.py
 define timing_model
 mkdir -p $(@D)
 STAGE_DB=$(abspath $<) HANDOFF_CORNER=$(library_set_$*) HANDOFF_LIBRARY=$(basename $(@F)) \
-  HANDOFF_SDC=$(abspath $(filter %_model.sdc,$^)) HANDOFF_SPEF=$(STAGES)/6_final.spef \
+  HANDOFF_SDC=$(abspath $(filter %_model.sdc,$^)) HANDOFF_SPEF=$(HANDOFF_STAGES)/6_final.spef \
   HANDOFF_LIB_OUT=$(abspath $@) \
   $(ORFS) run $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_timing.tcl \
   RUN_LOG_NAME_STEM=timing_$(patsubst wrp_%,%,$(basename $(@F)))
 test -s $@
 endef
 
-$(HANDOFF_DIR)/wrp_func_%.lib: $(HANDOFF_DB) $(STAGES)/6_final.spef $(HANDOFF_WORK)/wrp_func_model.sdc \
+$(HANDOFF_DIR)/wrp_func_%.lib: $(HANDOFF_DB) $(HANDOFF_STAGES)/6_final.spef $(HANDOFF_WORK)/wrp_func_model.sdc \
   flow/scripts/handoff_timing.tcl
 	$(timing_model)
 
-$(HANDOFF_DIR)/wrp_shift_%.lib: $(HANDOFF_DB) $(STAGES)/6_final.spef $(HANDOFF_WORK)/wrp_shift_model.sdc \
+$(HANDOFF_DIR)/wrp_shift_%.lib: $(HANDOFF_DB) $(HANDOFF_STAGES)/6_final.spef $(HANDOFF_WORK)/wrp_shift_model.sdc \
   flow/scripts/handoff_timing.tcl
 	$(timing_model)
 
@@ -146,7 +148,7 @@ check-handoff: $(HANDOFF_FILES) $(HANDOFF_TECH_LEF)
 	  PAIR_NETLIST=$(abspath $(HANDOFF_WORK)/wrp_pair.v) PAIR_GRID_LAYER=$(firstword $(HANDOFF_OPEN_LAYERS)) \
 	  $(ORFS) run $(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_pair.tcl RUN_LOG_NAME_STEM=pair \
 	  || status=1; \
-	python3 scripts/check_handoff.py --lef $(HANDOFF_LEF) --def $(STAGES)/6_final.def \
+	python3 scripts/check_handoff.py --lef $(HANDOFF_LEF) --def $(HANDOFF_STAGES)/6_final.def \
 	  $(foreach layer,$(HANDOFF_OPEN_LAYERS),--open-layer $(layer)) \
 	  $(foreach netlist,$(HANDOFF_NETLISTS),--netlist $(netlist)) \
 	  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--liberty $(mode) $(corner) \
