@@ -18,3 +18,6 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 017,017-signoff-confirmed.rst,GDS and whole sign-off (make signoff),31.4,0.0,8.1,1,0,15128
 018,018-hold-and-spares.rst,GDS and whole sign-off (make signoff),18.8,0.0,9.4,0,0,14583
 019,019-release.rst,GDS and whole sign-off (make signoff --release),18.8,0.0,9.4,0,0,14583
+020,020-eco-first-trial.rst,ECO routed (frozen check failed on M6),,,,0,0,14583
+021,021-eco-joined-nets.rst,ECO routed and partly signed off,18.8,0.0,9.4,0,0,14583
+022,022-eco-record.rst,ECO whole sign-off (signoff-eco --record),18.8,0.0,9.4,0,0,14583
