@@ -21,3 +21,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 020,020-eco-first-trial.rst,ECO routed (frozen check failed on M6),,,,0,0,14583
 021,021-eco-joined-nets.rst,ECO routed and partly signed off,18.8,0.0,9.4,0,0,14583
 022,022-eco-record.rst,ECO whole sign-off (signoff-eco --record),18.8,0.0,9.4,0,0,14583
+023,023-release-1.1.rst,GDS and both sign-offs (make signoff; 1.1 --release),18.8,0.0,9.4,0,0,14583
