@@ -57,7 +57,7 @@ EQUIV_REMOVED ?= scan_out
 # read of the AXI skid queue past its end. Any other x, or a read past an end
 # elsewhere, stops the check.
 EQUIV_X_FOUND := ^(x|z|undriven|full_case|parallel_case) |can pass the end
-EQUIV_X_KNOWN := ^x (Index in wrp|Const in wrp|u_axi\.head_id|u_axi\.beat_data)$$|^warning rtl/wrp_axi_rd\.sv:[0-9]+: this read of queue_(id|data) can pass
+EQUIV_X_KNOWN := ^x (Index in wrp|Const in wrp|u_axi\.head_id|u_axi\.beat_data)$$|^warning (\S*/)?rtl/wrp_axi_rd\.sv:[0-9]+: this read of queue_(id|data) can pass
 
 EQUIV_FILL = sed -e 's|@TOP@|$(SYNTH_TOP)|g' -e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL_S@|$(EQUIV_WALL_S)|' \
   -e 's|@CLOCKS@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_CLOCKS)))|' \
