@@ -7,9 +7,12 @@ FLOW_HOME ?= /opt/orfs/flow
 -include tools/checks.mk
 -include tools/eco_bench.mk
 
-# layout flow
+# layout flow: its settings and scripts, and the constraints of the grade
+# (release 2.0 points these at its patched copies)
+LAYOUT_FLOW ?= flow
+LAYOUT_CONSTRAINTS ?= constraints
 SYNTH_NETLIST ?= build/synth/wrp.v
-FLOW_SDC ?= constraints/wrp_func.sdc
+FLOW_SDC ?= $(LAYOUT_CONSTRAINTS)/wrp_func.sdc
 FLOW_WORK ?= build/flow
 STAGES = $(abspath $(FLOW_WORK))/results/asap7/wrp/base
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -20,7 +23,7 @@ SRAM_LEFS = fakeram_256x128.lef fakeram_256x64.lef
 # by hand and make is told to leave them alone (-o). A new netlist or SDC
 # drops the database made from the old one.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) \
+  DESIGN_CONFIG=$(abspath $(LAYOUT_FLOW))/config.mk WORK_HOME=$(abspath $(FLOW_WORK)) \
   OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
   -o $(STAGES)/1_2_yosys.v -o $(STAGES)/1_2_yosys.sdc
 
@@ -53,12 +56,12 @@ place: flow-tool $(STAGES)/1_2_yosys.v $(STAGES)/1_2_yosys.sdc
 ci-flow: flow-tool $(STAGES)/1_2_yosys.v $(STAGES)/1_2_yosys.sdc
 	$(ORFS) $(STAGES)/3_3_place_gp.odb
 	STAGE_DB=$(STAGES)/3_3_place_gp.odb FLOW_SDC=$(abspath $(FLOW_SDC)) \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=3_3_flow_checks
+	  $(ORFS) run RUN_SCRIPT=$(abspath $(LAYOUT_FLOW))/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=3_3_flow_checks
 
 # timing at both corners, area and a trial global route of the placed design
 place-report: $(STAGES)/3_place.odb
 	STAGE_DB=$(STAGES)/3_place.odb STAGE_SDC=$(STAGES)/3_place.sdc \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
+	  $(ORFS) run RUN_SCRIPT=$(abspath $(LAYOUT_FLOW))/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
 
 # layout pictures: the placed design, and the routed one for the documents
 PICTURE = QT_QPA_PLATFORM=offscreen LEF_FILES="$(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS))" \
@@ -74,12 +77,12 @@ picture-routed: $(STAGES)/6_final.def
 	convert $(STAGES)/6_final.png -resize 640x640 -colors 32 PNG8:doc/images/routed.png
 
 $(STAGES)/3_place.def: $(STAGES)/3_place.odb
-	STAGE_DB=$< DEF_OUT=$@ $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_place_def
+	STAGE_DB=$< DEF_OUT=$@ $(ORFS) run RUN_SCRIPT=$(abspath $(LAYOUT_FLOW))/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_place_def
 
 # floorplan and scan targets, on the design after detailed placement
 CHECK_DEF ?= $(STAGES)/3_place.def
 check-floorplan: $(CHECK_DEF)
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --config $(LAYOUT_FLOW)/config.mk \
 	  --lef $(addprefix $(PLATFORM_LEF)/,$(CELL_LEFS) $(SRAM_LEFS))
 
 # The floorplan check must fail on a placed DEF with one cell moved into the notch.
@@ -89,8 +92,10 @@ check-floorplan-fails: $(STAGES)/3_place.def
 	! $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(STAGES)/3_place_notch.def
 
 # early sign-off on the placed design
+EARLY_TOML ?= signoff/wrp.toml
+EARLY_OUT ?= build/signoff-early
 early: $(STAGES)/3_place.def
-	signoff run signoff/wrp.toml --early $(STAGES)/3_place.def --out build/signoff-early
+	signoff run $(EARLY_TOML) --early $(STAGES)/3_place.def --out $(EARLY_OUT)
 
 # continuous integration
 ci:
@@ -100,7 +105,7 @@ ci:
 
 # netlist of the placed design, and its equivalence with the RTL
 $(STAGES)/3_place.v: $(STAGES)/3_place.odb
-	STAGE_DB=$< NETLIST_OUT=$@ $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=3_place_netlist
+	STAGE_DB=$< NETLIST_OUT=$@ $(ORFS) run RUN_SCRIPT=$(abspath $(LAYOUT_FLOW))/scripts/write_netlist.tcl RUN_LOG_NAME_STEM=3_place_netlist
 
 equiv-placed: $(STAGES)/3_place.v
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(STAGES)/3_place.v
@@ -114,10 +119,10 @@ equiv-placed: $(STAGES)/3_place.v
 $(STAGES)/3_place.odb: flow-tool $(STAGES)/1_2_yosys.v $(STAGES)/1_2_yosys.sdc
 	$(ORFS) place
 
-$(STAGES)/4_1_cts.odb: $(STAGES)/3_place.odb flow/cts.mk flow/scripts/cts.tcl flow/scripts/post_cts.tcl \
-  constraints/wrp_flow.sdc flow/scripts/scan_order.tcl
+$(STAGES)/4_1_cts.odb: $(STAGES)/3_place.odb $(addprefix $(LAYOUT_FLOW)/,cts.mk scripts/cts.tcl scripts/post_cts.tcl \
+  scripts/scan_order.tcl) $(LAYOUT_CONSTRAINTS)/wrp_flow.sdc
 	rm -f $@ $(STAGES)/4_cts.sdc
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(ORFS) run RUN_SCRIPT=$(abspath $(LAYOUT_FLOW))/scripts/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
 	test -f $@
 
 cts: $(STAGES)/4_1_cts.odb
@@ -140,7 +145,7 @@ CLOCK_LOG ?= 6_clock_report
 clock-report: $(CLOCK_DB)
 	STAGE_DB=$(abspath $(CLOCK_DB)) CLOCK_SPEF=$(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF))) \
 	  CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) FLOW_CONSTRAINTS=$(abspath constraints/wrp_func.sdc) \
+	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) FLOW_CONSTRAINTS=$(abspath $(LAYOUT_CONSTRAINTS)/wrp_func.sdc) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=$(CLOCK_LOG)
 
 # hold buffers by kind of path, and the clock arrival difference and distance
@@ -149,7 +154,7 @@ HOLD_DB ?= $(STAGES)/6_final.odb
 HOLD_SPEF ?= $(STAGES)/6_final.spef
 hold-report: $(HOLD_DB)
 	STAGE_DB=$(abspath $(HOLD_DB)) HOLD_SPEF=$(if $(HOLD_SPEF),$(abspath $(HOLD_SPEF))) \
-	  FLOW_CONSTRAINTS=$(abspath constraints/wrp_flow.sdc) \
+	  FLOW_CONSTRAINTS=$(abspath $(LAYOUT_CONSTRAINTS)/wrp_flow.sdc) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_report.tcl RUN_LOG_NAME_STEM=6_hold_report
 
 .PHONY: hold-report
@@ -165,6 +170,8 @@ path-report:
 # Release 1.0: the whole sign-off on the final layout and the project's own
 # checks. Release 1.1 then follows from it (eco/eco.mk): the ECO, its
 # sign-off with the release bars, its own checks and the hand-off views.
+# Release 2.0, the 1.2 GHz grade, comes last (grade1200/grade.mk), since its
+# abstract is held to release 1.1's.
 # Each sign-off run takes about 36 GB, so they run one after the other, and
 # nothing else large should run beside them.
 # SIGNOFF_ARGS=--record and ECO_SIGNOFF_ARGS=--record (a run without the
@@ -181,6 +188,7 @@ signoff: finish
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=build/signoff-full/layout/final.v || status=1; \
 	scripts/check_fails.sh final || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	exit $$status
 
 # each own check on a bad input, expected to fail
@@ -191,3 +199,4 @@ check-fails:
 
 include flow/handoff.mk
 include eco/eco.mk
+include grade1200/grade.mk grade1200/dropin.mk

@@ -1,6 +1,8 @@
 # Hand-off views of the routed block for chip integration
 
 HANDOFF_DIR ?= build/handoff
+# the constraints by mode, shipped and used for the timing models
+HANDOFF_CONSTRAINTS ?= constraints
 # the flow results that the views are made from
 HANDOFF_STAGES ?= $(STAGES)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
@@ -45,7 +47,7 @@ $(HANDOFF_DIR)/wrp.spef: $(HANDOFF_STAGES)/6_final.spef $(HANDOFF_DB)
 	cp $< $@
 
 # constraints by mode
-$(HANDOFF_DIR)/wrp_%.sdc: constraints/wrp_%.sdc
+$(HANDOFF_DIR)/wrp_%.sdc: $(HANDOFF_CONSTRAINTS)/wrp_%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -89,7 +91,7 @@ $(HANDOFF_DIR)/wrp.lef: $(HANDOFF_WORK)/wrp_abstract.lef $(HANDOFF_STAGES)/6_fin
 # models keep it at 0.
 model_free_ports_shift = scan_en
 
-$(HANDOFF_WORK)/wrp_%_model.sdc: constraints/wrp_%.sdc scripts/handoff_sdc.py
+$(HANDOFF_WORK)/wrp_%_model.sdc: $(HANDOFF_CONSTRAINTS)/wrp_%.sdc scripts/handoff_sdc.py
 	mkdir -p $(@D)
 	python3 scripts/handoff_sdc.py $(foreach port,$(model_free_ports_$*),--free-port $(port)) $< $@
 
