@@ -33,6 +33,14 @@ $(GRADE_SRC)/.patched: $(ECO_SRC)/.patched $(GRADE_PATCHES) $(GRADE_COPIED_FILES
 	rm -rf $(GRADE_DIR)/src.new
 	touch $@
 
+# The grade's unit testbenches. The copy holds no SRAM models, so the
+# repository's own are used.
+GRADE_UNITS = $(GRADE_DIR)/units
+
+.PHONY: grade-units
+grade-units: $(GRADE_SRC)/.patched
+	$(MAKE) --no-print-directory -C $(GRADE_SRC)/tests/unit BUILD=$(abspath $(GRADE_UNITS)) MACROS=$(CURDIR)/macros
+
 # synthesis of the grade's RTL at its period
 GRADE_RTL = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(SYNTH_RTL))
 GRADE_SYNTH = $(GRADE_DIR)/synth
@@ -96,3 +104,12 @@ grade-handoff:
 	$(MAKE) --no-print-directory handoff check-handoff check-handoff-fails $(GRADE_HANDOFF) || status=1; \
 	$(MAKE) --no-print-directory check-dropin check-dropin-fails DROPIN_LEF=$(GRADE_DIR)/handoff/wrp.lef || status=1; \
 	exit $$status
+
+# Release 1.1's routed block timed with the grade's constraints, failing
+# endpoints by path class and by unit (the baseline of the grade)
+GRADE_BASELINE_FROM ?= $(ECO_SIGNOFF)
+.PHONY: grade-baseline
+grade-baseline: $(GRADE_SRC)/.patched
+	scripts/timing_classes.py $(GRADE_BASELINE_FROM) --sdc $(GRADE_SRC)/constraints/wrp_func.sdc \
+	  --work $(GRADE_DIR)/baseline > $(GRADE_DIR)/baseline.rst
+	cat $(GRADE_DIR)/baseline.rst

@@ -40,6 +40,13 @@ step eco-source make eco-src
 step signoff-eco-function signoff run signoff/wrp_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco-ci
 step eco-model python3 -m pytest -q build/eco/src/tests/model
 
+# release 2.0, the 1.2 GHz grade: the same on its patched copy at its period,
+# and its unit tests
+step grade-source make grade-src
+step signoff-grade-function signoff run signoff/wrp_1200.toml --only lock,design,bench,coverage,mutants \
+  --out build/signoff-grade-ci
+step grade-units make -j2 grade-units
+
 # synthesis and the layout flow through placement, with its checks
 step flow make ci-flow
 step place make place
@@ -53,6 +60,14 @@ step check-fails scripts/check_fails.sh placed
 # equivalence of the placed netlist, and the early sign-off of the placed design
 step equivalence make equiv-placed
 step early make early
+
+# the grade's flow through placement, its floorplan check, equivalence and
+# early sign-off
+step grade-flow make grade-ci-flow
+step grade-place make grade-place
+step grade-floorplan make grade-check-floorplan
+step grade-equivalence make grade-equiv-placed
+step grade-early make grade-early
 
 echo "ci: $listed failed steps are listed in signoff/pending"
 echo "ci: $passed passed, $((failed + listed)) failed"
