@@ -22,3 +22,9 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 021,021-eco-joined-nets.rst,ECO routed and partly signed off,18.8,0.0,9.4,0,0,14583
 022,022-eco-record.rst,ECO whole sign-off (signoff-eco --record),18.8,0.0,9.4,0,0,14583
 023,023-release-1.1.rst,GDS and both sign-offs (make signoff; 1.1 --release),18.8,0.0,9.4,0,0,14583
+024,024-grade-baseline.rst,release 1.1 routed block timed at 833.3 ps,-36.7,-2462.6,9.4,0,0,14583
+025,025-grade-first-layout.rst,GDS of the grade (pins of its own) and timing check,21.5,0.0,9.0,1,,
+026,026-grade-pins-kept.rst,GDS and whole sign-off (no record yet; utilization 55.68%),14.4,0.0,9.6,1,0,14905
+027,027-grade-scan-end.rst,GDS and whole sign-off (equivalence failed),18.8,0.0,9.1,1,0,14571
+028,028-grade-chain-split.rst,GDS (scan shift failed on chain 0),,,,1,,
+029,029-grade-record.rst,GDS and whole sign-off (signoff --record),24.5,0.0,8.0,1,0,14587

@@ -13,6 +13,20 @@ wrp,setup_slack_ns,0.01876
 wrp,synth_cells,66655
 wrp,timed_endpoints,90979
 wrp,wire_length_um,649613
+wrp_1200,bench_window_cycles,23433
+wrp_1200,cell_area_um2,14587.3
+wrp_1200,core_area_um2,63867.4
+wrp_1200,die_area_um2,66069.6
+wrp_1200,excepted_endpoints,2500
+wrp_1200,exceptions,15
+wrp_1200,hold_slack_ns,0.007956
+wrp_1200,max_delays_ns,15.8333
+wrp_1200,period_ns,0.8333
+wrp_1200,power_mw,73.7236
+wrp_1200,setup_slack_ns,0.024534
+wrp_1200,synth_cells,67446
+wrp_1200,timed_endpoints,91435
+wrp_1200,wire_length_um,619428
 wrp_eco,bench_window_cycles,23405
 wrp_eco,cell_area_um2,14582.6
 wrp_eco,core_area_um2,63867.4
