@@ -94,6 +94,130 @@ pclk   FF        55.2          71.7       16.4
 The figures come from the layout of run 019, the release run. The SRAMs hang on the register tree, so their clock pins count in
 the same spread.
 
+Clock-domain crossings
+----------------------
+
+``clk`` and ``pclk`` are asynchronous, and so are ``rst_n`` and ``presetn``
+to both. Five signals enter a clock domain through a two-flop synchronizer.
+The other signals that cross, the address, write data and answer held by
+the APB bridge, stay stable while the synchronized request or acknowledge
+that qualifies them is up, so they need none.
+
+============================  ==========================================  ========
+synchronizer                  signal                                      clock
+============================  ==========================================  ========
+``u_apb.u_request_sync``      APB request (``u_apb.request``)             ``clk``
+``u_core_reset``              ``rst_n``                                   ``clk``
+``u_apb.u_acknowledge_sync``  acknowledge (``u_apb.acknowledge``)         ``pclk``
+``u_apb.u_core_reset_sync``   core reset state (``u_core_reset.stage2``)  ``pclk``
+``u_apb_reset``               ``presetn``                                 ``pclk``
+============================  ==========================================  ========
+
+The kit has no synchronizer cell, so every first stage is the ordinary
+scan flop ``SDFHx1_ASAP7_75t_R``.
+
+Resolution time
+~~~~~~~~~~~~~~~
+
+The resolution time is what the first stage has left to settle before the
+second stage samples it::
+
+    t_r = T - (t_cq + t_path + t_setup) + t_skew
+
+Here T is the period of the capturing clock, t_cq the first stage's clock
+to output, t_path the wire and logic to the second stage, t_setup the
+second stage's setup time, and t_skew the clock latency at the second
+stage less that at the first. We take t_r as the setup slack of the path
+from the first stage to the second in the sign-off's own timing session of
+each corner, with propagated clocks and the extracted parasitics. It
+therefore also gives up the 27 ps setup uncertainty and the 5% derates
+(with their reconvergence credit), which together cost 30 to 56 ps.
+``make sync-report`` (``scripts/sync_resolution.py``) finds the
+synchronizers on a layout, reports each of these paths and prints the
+parts of t_r. The figures below come from the sign-off layouts of
+release 1.1 (run 022, the same layout as run 023) and release 2.0
+(run 030).
+
+============================  ========  =======  =======  =======  =======  =======  =======
+\                                       release 1.1, 1.125 GHz     release 2.0, 1.2 GHz
+--------------------------------------  -------------------------  -------------------------
+synchronizer                  clock     SS, ps   TT, ps   FF, ps   SS, ps   TT, ps   FF, ps
+============================  ========  =======  =======  =======  =======  =======  =======
+``u_apb.u_request_sync``      ``clk``     704.2    759.4    787.3    652.8    707.2    734.4
+``u_core_reset``              ``clk``     622.4    705.3    749.2    611.3    676.2    714.5
+``u_apb.u_acknowledge_sync``  ``pclk``   4823.9   4875.4   4903.5   4762.9   4838.2   4877.0
+``u_apb.u_core_reset_sync``   ``pclk``   4688.8   4789.5   4844.1   4732.1   4816.5   4861.3
+``u_apb_reset``               ``pclk``   4824.8   4876.4   4904.5   4809.7   4867.0   4897.9
+============================  ========  =======  =======  =======  =======  =======  =======
+
+At 1.2 GHz the request synchronizer loses 51 ps at SS, most of it the
+55.5 ps shorter period. The ``rst_n`` synchronizer loses only 11 ps,
+because its two flops now sit on clock leaves 15 ps apart instead of
+39 ps. It stays the shortest of the five. Its first stage also drives the
+scan input of a flop in ``u_inset_fetch`` over a long wire (4.6 fF, which
+gives 115 ps of clock to output at SS), and reaches the second stage
+through a small inverter (41 ps).
+
+MTBF
+~~~~
+
+The ASAP7 Liberty files carry no metastability data (no tau, T0 or
+resolution tables for any flop, at any corner), and the kit as installed
+has no transistor models to characterize them. The estimate therefore
+rests on assumed values::
+
+    MTBF = exp(t_r / tau) / (T0 * f_clk * f_data)
+
+f_clk is the frequency of the capturing clock and f_data the rate of edges
+of the synchronized signal, which the design bounds as follows.
+
+==========================  ===========================================  ===================
+signal                      bound                                        f_data at 1.2 GHz
+==========================  ===========================================  ===================
+request, acknowledge        one edge every 3 ``pclk`` cycles             66.7 MHz
+``rst_n``, core reset       two edges every 64 ``clk`` cycles            37.5 MHz
+state
+``presetn``                 two edges every 8 ``pclk`` cycles            50 MHz
+==========================  ===========================================  ===================
+
+A request edge waits for the opposite acknowledge edge to pass its
+synchronizer, and an acknowledge edge follows a request edge, so two edges
+of either are at least three ``pclk`` cycles apart. A request withdrawn by
+a core reset adds one edge per reset. The reset bounds follow from the
+minimum reset lengths. All of these lie far above real use, where the
+frame parameters are written a few times a frame and resets are rare. Each
+tenfold lower rate raises the tau limits below by about 4.5%.
+
+We assume T0 = 100 ps and tau from 10 to 20 ps at SS. Neither value comes
+from the kit. For scale, the kit's ``INVx1`` has an FO4 delay of about
+29 ps at SS (from its Liberty tables), and the tau of a latch is normally a
+fraction of a gate delay. SS is the worst corner, with the shortest t_r and
+the slowest regeneration. The MTBF of the block adds the failure rates of
+all five synchronizers. The ``pclk`` synchronizers have more than 4.6 ns to
+resolve and count for nothing (above 1e88 years each at tau = 20 ps), so
+the two on ``clk`` set the figure, the ``rst_n`` one first.
+
+=====================================  =================  =================
+MTBF of one block at SS, years         1.125 GHz          1.2 GHz
+=====================================  =================  =================
+tau = 10 ps                            8.6e12             2.4e12
+tau = 15 ps                            8.3e3              3.2e3
+tau = 20 ps                            0.25               0.11
+tau for 1e9 years                      11.7 ps            11.5 ps
+tau for 10 years                       17.9 ps            17.4 ps
+=====================================  =================  =================
+
+So the block meets 1e9 years only while tau stays below about 11.5 ps at
+SS (12.0 ps with T0 = 10 ps). Over the upper half of the assumed range the
+conclusion does not hold: at 15 ps the block still lasts thousands of
+years, but at 20 ps it fails about every six weeks. The 1.2 GHz grade costs
+a factor of 2.6 at tau = 15 ps and lowers the tau limit by 0.2 ps. The chip
+team should take tau and T0 of ``SDFHx1_ASAP7_75t_R`` at SS from a
+characterization of the kit before relying on these figures. If tau
+exceeds about 11 ps, a third flop in the request and ``rst_n``
+synchronizers adds a whole ``clk`` period to t_r, at the cost of one
+``clk`` cycle of APB latency and reset delay.
+
 Port timing
 -----------
 

@@ -113,3 +113,11 @@ grade-baseline: $(GRADE_SRC)/.patched
 	scripts/timing_classes.py $(GRADE_BASELINE_FROM) --sdc $(GRADE_SRC)/constraints/wrp_func.sdc \
 	  --work $(GRADE_DIR)/baseline > $(GRADE_DIR)/baseline.rst
 	cat $(GRADE_DIR)/baseline.rst
+
+# resolution time and MTBF of the synchronizers on the layouts of release
+# 1.1 and the 1.2 GHz grade, for the integration notes
+SYNC_REPORT_FROM ?= $(ECO_SIGNOFF) $(GRADE_SIGNOFF)
+.PHONY: sync-report
+sync-report:
+	scripts/sync_resolution.py $(SYNC_REPORT_FROM) --work $(GRADE_DIR)/sync-report > $(GRADE_DIR)/sync-report.rst
+	cat $(GRADE_DIR)/sync-report.rst

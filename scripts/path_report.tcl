@@ -9,61 +9,13 @@ proc row {args} {
   puts $::out [join [lmap word $args { string map {\t { } \n { }} $word }] \t]
 }
 
-# inputs of the sign-off's timing session for this mode and corner
-# Its session script is read in a safe interpreter, and only the lines that
-# name the Liberty files, layout, parasitics, constraints and variables run.
-set session [file join $signoff timing $mode $corner sta.tcl]
-set reader [interp create -safe]
-$reader eval {namespace eval ::so {}}
-set file [open $session]
-foreach line [split [read $file] \n] {
-  if {[regexp {^set ::so::(libs|odb|spef|sdc|root|vars) } $line]} {
-    $reader eval $line
-  }
-}
-close $file
-foreach key {libs odb spef sdc root vars} {
-  if {[catch {$reader eval [list set ::so::$key]} value]} {
-    error "$session does not name its $key"
-  }
-  set session_input($key) $value
-}
-interp delete $reader
-row input mode $mode corner $corner odb $session_input(odb) spef $session_input(spef) sdc {*}$session_input(sdc)
-
-# design and parasitics
-suppress_message STA 1212
-suppress_message STA 1010
-foreach lib $session_input(libs) {
-  read_liberty $lib
-}
-read_db $session_input(odb)
-read_spef $session_input(spef)
-
-# constraints, from the root that the sign-off read them from
-set ::clock_tree_built 1
-foreach {name value} $session_input(vars) {
-  set ::$name $value
-  set ::env($name) $value
-}
-set here [pwd]
-cd $session_input(root)
-foreach file $session_input(sdc) {
-  source $file
-}
-cd $here
-foreach clock [all_clocks] {
-  if {![$clock is_virtual]} {
-    set_propagated_clock $clock
-  }
-}
-sta::set_analysis_type_cmd on_chip_variation
-sta::set_recovery_removal_checks_enabled 1
-sta::set_gated_clk_checks_enabled 1
-
-# The port delays ask for clock arrivals, after which a net keeps the load it
-# had then. Reading the parasitics again times the set_load values.
-read_spef $session_input(spef)
+# inputs of the sign-off's timing session for this mode and corner, and the
+# timer loaded from them
+source [file join [file dirname [file normalize [info script]]] signoff_session.tcl]
+set session_input [signoff_session_inputs $signoff $mode $corner]
+row input mode $mode corner $corner odb [dict get $session_input odb] spef [dict get $session_input spef] \
+  sdc {*}[dict get $session_input sdc]
+signoff_session_load $session_input
 
 set_cmd_units -time ns -capacitance fF
 set block [ord::get_db_block]

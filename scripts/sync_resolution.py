@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+"""Resolution time of the two-flop synchronizers on sign-off layouts, and their MTBF.
+
+  scripts/sync_resolution.py build/signoff-eco build/grade1200/signoff-full --work build/sync-report
+
+Each sign-off folder is timed at each corner in a session of its own, one
+after the other, from the sign-off's Liberty files, layout, parasitics and
+constraints. The MTBF rests on the assumed tau and T0 given as options,
+since the kit's Liberty carries no metastability data.
+"""
+
+import argparse
+import math
+import os
+import subprocess
+import sys
+import tomllib
+from pathlib import Path
+
+CORNERS = ["SS", "TT", "FF"]
+SCHEMES = ("synchroniser", "reset")
+YEAR = 365.25 * 24 * 3600
+
+# Upper bound on the edges per second of each synchronized signal, as a
+# fraction of a clock's frequency. A request or acknowledge edge waits for the
+# opposite edge to pass a synchronizer and the other side, so two edges are
+# at least three pclk cycles apart. rst_n and presetn stay low for at least
+# 64 clk and 8 pclk cycles.
+EDGE_RATES = {
+    "u_apb.request": ("pclk", 1 / 3),
+    "u_apb.acknowledge": ("pclk", 1 / 3),
+    "u_core_reset.stage2": ("clk", 1 / 32),
+    "rst_n": ("clk", 1 / 32),
+    "presetn": ("pclk", 1 / 4),
+}
+
+
+def label(signoff):
+    return "-".join(signoff.parts[-2:])
+
+
+def run(signoff, mode, corner, work, threads):
+    stem = work / f"{mode}_{corner}"
+    table = stem.with_suffix(".tsv")
+    table.unlink(missing_ok=True)
+    env = dict(os.environ, SYNC_SIGNOFF=str(signoff.resolve()), SYNC_MODE=mode, SYNC_CORNER=corner,
+               SYNC_OUT=str(table.resolve()), SYNC_REPORT=str(stem.with_suffix(".rpt").resolve()))
+    script = Path(__file__).resolve().parent / "sync_resolution.tcl"
+    with open(stem.with_suffix(".log"), "w") as log:
+        status = subprocess.run([os.environ.get("OPENROAD", "openroad"), "-no_splash", "-no_init", "-threads",
+                                 str(threads), "-exit", str(script)], env=env, stdout=log,
+                                stderr=subprocess.STDOUT).returncode
+    return status, table
+
+
+def read(table):
+    rows = [line.split("\t") for line in table.read_text().splitlines()] if table.exists() else []
+    if not rows or rows[-1] != ["done"]:
+        return None
+    clocks = {}
+    syncs = {}
+    without = {}
+    for row in rows:
+        if row[0] == "clock":
+            clocks[row[1]] = float(row[2])
+        elif row[0] == "sync":
+            first, second, capture, source, source_clock = row[1:6]
+            launch, q, d, latency, setup, required, slack = map(float, row[6:13])
+            syncs[first] = dict(second=second, capture=capture, source=source, source_clock=source_clock,
+                                launch=launch, q=q, d=d, latency=latency, setup=setup, required=required,
+                                slack=slack)
+        elif row[0] == "without":
+            without[(row[1], row[2])] = float(row[3])
+    for first, sync in syncs.items():
+        if ("uncertainty", first) not in without or ("uncertainty_and_derate", first) not in without:
+            return None
+        period = clocks[sync["capture"]]
+        uncertainty = without[("uncertainty", first)] - sync["slack"]
+        reconvergence = sync["required"] + uncertainty + sync["setup"] - period - sync["latency"]
+        sync.update(period=period, clock_to_output=sync["q"] - sync["launch"], path=sync["d"] - sync["q"],
+                    uncertainty=uncertainty, skew=sync["latency"] + reconvergence - sync["launch"],
+                    bare=without[("uncertainty_and_derate", first)])
+    return {"clocks": clocks, "syncs": syncs}
+
+
+def name(first):
+    return first.split("$")[0].removesuffix(".stage1")
+
+
+def declared_sources(config):
+    found = set()
+    for crossing in tomllib.loads(config.read_text()).get("crossing", []):
+        if crossing.get("scheme") in SCHEMES:
+            found.update(crossing["from"])
+    return found
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(c).ljust(w) for c, w in zip(header, widths)), rule]
+    lines += ["  ".join(str(c).ljust(w) for c, w in zip(row, widths)) for row in rows]
+    return "\n".join(lines + [rule])
+
+
+# MTBF = exp(t_r / tau) / (T0 f_clk f_data), in years, as a base-10 logarithm
+# so that the pclk synchronizers do not overflow
+def log_mtbf(resolution, tau, t0, f_clock, f_data):
+    return resolution / tau / math.log(10) - math.log10(t0 * 1e-12 * f_clock * f_data * YEAR)
+
+
+def years(log_value):
+    exponent = math.floor(log_value)
+    return f"{10 ** (log_value - exponent):.1f}e{exponent}"
+
+
+# largest tau for which the failure rates of the synchronizers add up to at
+# most one in the target
+def tau_limit(entries, t0, target):
+    def fails(tau):
+        return sum(10 ** -log_mtbf(resolution, tau, t0, f_clock, f_data) for resolution, f_clock, f_data in entries)
+    low, high = 0.1, 1000.0
+    for _ in range(100):
+        middle = (low + high) / 2
+        low, high = (middle, high) if fails(middle) <= 1 / target else (low, middle)
+    return low
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("signoff", type=Path, nargs="+")
+    parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--config", type=Path, default=Path("signoff/wrp.toml"),
+                        help="sign-off configuration whose crossing tables name the synchronized signals")
+    parser.add_argument("--mode", default="func")
+    parser.add_argument("--corners", nargs="+", default=CORNERS)
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--tau", type=float, nargs="+", default=[10, 15, 20], help="assumed tau, ps")
+    parser.add_argument("--t0", type=float, default=100, help="assumed T0, ps")
+    parser.add_argument("--target", type=float, default=1e9, help="MTBF of one block, years")
+    args = parser.parse_args()
+
+    found = {}
+    for signoff in args.signoff:
+        work = args.work / label(signoff)
+        work.mkdir(parents=True, exist_ok=True)
+        for corner in args.corners:
+            status, path = run(signoff, args.mode, corner, work, args.threads)
+            data = read(path)
+            if status != 0 or data is None or not data["syncs"]:
+                print(f"sync_resolution: the {corner} session of {signoff} failed (exit {status}), see "
+                      f"{path.with_suffix('.log')}", file=sys.stderr)
+                return 1
+            found[(signoff, corner)] = data
+
+    # every run must find the same synchronizers, those of the crossing tables
+    stages = {key: sorted(data["syncs"]) for key, data in found.items()}
+    first_key = next(iter(stages))
+    for key, names in stages.items():
+        if names != stages[first_key]:
+            print(f"sync_resolution: {key[0]} {key[1]} finds {names}, {first_key[0]} {first_key[1]} finds "
+                  f"{stages[first_key]}", file=sys.stderr)
+            return 1
+    sources = {sync["source"] for sync in found[first_key]["syncs"].values()}
+    declared = declared_sources(args.config)
+    if sources != declared:
+        print(f"sync_resolution: {args.config} names {sorted(declared - sources) or 'nothing'} without a "
+              f"synchronizer found, and synchronizers from {sorted(sources - declared) or 'nothing'} that it "
+              f"does not name", file=sys.stderr)
+        return 1
+    unbounded = sources - EDGE_RATES.keys()
+    if unbounded:
+        print(f"sync_resolution: no edge rate for {sorted(unbounded)}", file=sys.stderr)
+        return 1
+
+    firsts = stages[first_key]
+    print("Synchronizer resolution time, ps: t_r = period - (clock to output + path + setup) + skew - uncertainty,")
+    print("with the sign-off's 5% derates. Skew is the capture latency less the launch latency, with the")
+    print("reconvergence credit. The last column leaves out the uncertainty and the derates.")
+    for signoff in args.signoff:
+        for corner in args.corners:
+            data = found[(signoff, corner)]
+            print(f"\n{signoff}, {args.mode}, {corner}:\n")
+            rows = []
+            for first in firsts:
+                sync = data["syncs"][first]
+                rows.append([name(first), sync["source"], sync["capture"], f"{sync['period']:.1f}",
+                             f"{sync['clock_to_output']:.1f}", f"{sync['path']:.1f}", f"{sync['setup']:.1f}",
+                             f"{sync['skew']:+.1f}", f"{sync['uncertainty']:.1f}", f"{sync['slack']:.1f}",
+                             f"{sync['bare']:.1f}"])
+            print(table(["synchronizer", "from", "clock", "period", "clock to output", "path", "setup", "skew",
+                         "uncertainty", "t_r", "t_r bare"], rows))
+
+    print("\nt_r by layout and corner, ps:\n")
+    header = ["synchronizer", "clock"] + [f"{label(s)} {c}" for s in args.signoff for c in args.corners]
+    rows = [[name(first), found[first_key]["syncs"][first]["capture"]]
+            + [f"{found[(s, c)]['syncs'][first]['slack']:.1f}" for s in args.signoff for c in args.corners]
+            for first in firsts]
+    print(table(header, rows))
+
+    corner = "SS" if "SS" in args.corners else args.corners[0]
+    print(f"\nMTBF at {corner} in years, for T0 = {args.t0:g} ps and the assumed tau, and the largest tau that "
+          f"keeps one block above {args.target:g} years:")
+    for signoff in args.signoff:
+        data = found[(signoff, corner)]
+        rows = []
+        entries = []
+        for first in firsts:
+            sync = data["syncs"][first]
+            f_clock = 1e12 / data["clocks"][sync["capture"]]
+            rate_clock, fraction = EDGE_RATES[sync["source"]]
+            f_data = fraction * 1e12 / data["clocks"][rate_clock]
+            entries.append((sync["slack"], f_clock, f_data))
+            rows.append([name(first), f"{f_clock / 1e6:.1f}", f"{f_data / 1e6:.2f}", f"{sync['slack']:.1f}"]
+                        + [years(log_mtbf(sync["slack"], tau, args.t0, f_clock, f_data)) for tau in args.tau]
+                        + [f"{tau_limit([entries[-1]], args.t0, args.target):.1f}"])
+        block = [years(-math.log10(sum(10 ** -log_mtbf(resolution, tau, args.t0, f_clock, f_data)
+                                       for resolution, f_clock, f_data in entries))) for tau in args.tau]
+        rows.append(["block", "", "", ""] + block + [f"{tau_limit(entries, args.t0, args.target):.1f}"])
+        print(f"\n{signoff}:\n")
+        print(table(["synchronizer", "f_clk MHz", "f_data MHz", "t_r ps"] + [f"tau {t:g} ps" for t in args.tau]
+                    + ["tau limit ps"], rows))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
