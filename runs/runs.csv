@@ -28,3 +28,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 027,027-grade-scan-end.rst,GDS and whole sign-off (equivalence failed),18.8,0.0,9.1,1,0,14571
 028,028-grade-chain-split.rst,GDS (scan shift failed on chain 0),,,,1,,
 029,029-grade-record.rst,GDS and whole sign-off (signoff --record),24.5,0.0,8.0,1,0,14587
+030,029-grade-record.rst,GDS and whole sign-off compared with the record (make signoff-grade),24.5,0.0,8.0,1,0,14587
