@@ -70,11 +70,12 @@ picture: $(STAGES)/3_place.def
 	DEF_IN=$(STAGES)/3_place.def IMAGE_OUT=$(STAGES)/3_place.png PICTURE_LAYERS="M1" PICTURE_WIRES=0 $(PICTURE)
 	convert $(STAGES)/3_place.png -resize 640x640 -colors 32 PNG8:$(STAGES)/placed.png
 
+ROUTED_PICTURE ?= doc/images/routed.png
 picture-routed: $(STAGES)/6_final.def
 	mkdir -p doc/images
 	DEF_IN=$(STAGES)/6_final.def IMAGE_OUT=$(STAGES)/6_final.png PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" PICTURE_WIRES=1 \
 	  $(PICTURE)
-	convert $(STAGES)/6_final.png -resize 640x640 -colors 32 PNG8:doc/images/routed.png
+	convert $(STAGES)/6_final.png -resize 640x640 -colors 32 PNG8:$(ROUTED_PICTURE)
 
 $(STAGES)/3_place.def: $(STAGES)/3_place.odb
 	STAGE_DB=$< DEF_OUT=$@ $(ORFS) run RUN_SCRIPT=$(abspath $(LAYOUT_FLOW))/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_place_def

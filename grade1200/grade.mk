@@ -66,10 +66,11 @@ GRADE_VARS = LAYOUT_FLOW=$(GRADE_SRC)/flow LAYOUT_CONSTRAINTS=$(GRADE_SRC)/const
   SYNTH_NETLIST=$(GRADE_SYNTH)/wrp.v SYNTH_DIR=$(GRADE_SYNTH) SYNTH_RTL="$(GRADE_RTL)" \
   SYNTH_SDC=$(GRADE_SRC)/constraints/wrp_func.sdc FLOW_WORK=$(GRADE_WORK) \
   EARLY_TOML=signoff/wrp_1200.toml EARLY_OUT=$(GRADE_DIR)/signoff-early \
-  GRADE_PINS=$(GRADE_PINS) FOOTPRINT_TCL=$(GRADE_PINS) EQUIV_DIR=$(GRADE_DIR)/equiv
+  GRADE_PINS=$(GRADE_PINS) FOOTPRINT_TCL=$(GRADE_PINS) EQUIV_DIR=$(GRADE_DIR)/equiv \
+  ROUTED_PICTURE=doc/images/routed_1200.png
 
 GRADE_TARGETS = floorplan place ci-flow place-report picture check-floorplan check-floorplan-fails early \
-  equiv-placed cts route finish clock-report hold-report
+  equiv-placed cts route finish clock-report hold-report picture-routed
 .PHONY: $(addprefix grade-,$(GRADE_TARGETS))
 $(addprefix grade-,$(GRADE_TARGETS)): grade-%: grade-synth $(GRADE_PINS)
 	$(MAKE) --no-print-directory $* $(GRADE_VARS)

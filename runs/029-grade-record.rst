@@ -103,8 +103,11 @@ the RTL. At 1.2 GHz that is 0.699 pixels a cycle and 839 Mpixel/s (release
 
 Power rose by 2.8 mW (4%) at 6.7% more clock frequency. The SRAMs'
 share, an estimate from their typical view and stated power, went from
-54.5 to 56.3 mW, and the cells' from 16.4 to 17.4 mW. ``make path-report`` on run 030's sign-off agreed with its
-worst slack to 1 ps in every mode and corner.
+54.5 to 56.3 mW, and the cells' from 16.4 to 17.4 mW.
+
+``make path-report`` on run 030's sign-off agreed with its worst slack to
+1 ps in every mode and corner. ``doc/images/routed_1200.png`` shows the
+routed grade (``make grade-picture-routed``).
 
 The mutant check's survivors are six: four in the tile fetch's tag array
 and the periphery bank enable, which release 1.0 has too, and the mesh
