@@ -6,6 +6,41 @@ chip needs around it: the outline, the supplies, the clocks and resets, and
 the tie-offs of the AXI port. Ports and registers are in the interface
 document.
 
+Speed grades
+------------
+
+The block comes in two grades with the same function, registers, ports
+and test modes:
+
+===========  ==============  ==========  ===============  ===================
+grade        level           ``clk``     current release  sustained rate
+===========  ==============  ==========  ===============  ===================
+1.125 GHz    ``wrp``         888.8 ps    1.1              787 Mpixel/s
+1.2 GHz      ``wrp_1200``    833.3 ps    2.0              839 Mpixel/s
+===========  ==============  ==========  ===============  ===================
+
+The sustained rate is that of the reference frame's 16,384-pixel window
+(23,405 and 23,433 cycles).
+
+Both are signed off at SS, 0.63 V, 100 C, with the same port budgets, the
+same ``pclk`` and shift clocks, and the same IR drop bar. A chip should
+take the slower grade unless its pixel clock needs the faster one. The
+1.2 GHz grade costs about 4% more power on the reference workload
+(73.7 mW against 70.9 mW, estimates), gives its synchronizers 51 ps less
+to resolve on ``clk`` (Clock-domain crossings), and keeps 8.0 ps of hold
+at FF against 9.4 ps.
+
+Each grade drops into the other's place. Their abstracts have the same
+outline, OVERLAP rectangles, pin names, layers, positions and order, and
+the same M9 supply straps (pitch 21.6 um, VDD at 18.36 um and VSS at
+7.56 um from the left edge), which ``make check-dropin`` holds the 1.2 GHz
+abstract to. The floorplan, instance orientations (R0 and MY) and the
+chip's grid below are therefore the same for both. What differs is inside
+the abstract's obstructions and in the views: the Liberty models, netlists,
+SPEF and GDS of each grade go together, and the function-mode SDC of the
+1.2 GHz grade carries its own period. A chip that changes grade takes the
+whole set of views of the new release and times the block again.
+
 Outline
 -------
 
@@ -92,7 +127,20 @@ pclk   FF        55.2          71.7       16.4
 =====  =======  ============  ==========  =========
 
 The figures come from the layout of run 019, the release run. The SRAMs hang on the register tree, so their clock pins count in
-the same spread.
+the same spread. The 1.2 GHz grade's tree, from its layout of run 030, is
+built the same way, and keeps the budgets, whose skew is 12% of its
+shorter period:
+
+=====  =======  ============  ==========  =========
+clock  corner   earliest, ps  latest, ps  skew, ps
+=====  =======  ============  ==========  =========
+clk    SS       255.0         334.1       79.0
+clk    TT       187.4         244.7       57.3
+clk    FF       149.4         194.6       45.2
+pclk   SS       102.6         130.5       27.9
+pclk   TT        73.6          93.3       19.7
+pclk   FF        57.5          73.5       16.0
+=====  =======  ============  ==========  =========
 
 Clock-domain crossings
 ----------------------

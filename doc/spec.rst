@@ -378,6 +378,10 @@ clock      function mode                shift      domain
 ``pclk``   5 ns, asynchronous to clk    10 ns      APB bridge
 =========  ===========================  =========  =====================
 
+The 1.2 GHz grade (level ``wrp_1200``, release 2.0) runs ``clk`` at
+833.3 ps and is otherwise the same, with the same ``pclk``, shift clocks
+and port budgets. Its function is bit-exact with the 1.125 GHz grade's.
+
 Both resets are active low and asynchronous at the ports. Each enters its
 domain through a two-flop reset synchronizer; inside, every flop has a
 synchronous reset or none. Each domain's reset is ORed into every clock
