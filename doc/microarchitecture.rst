@@ -76,6 +76,13 @@ and the pixel flags by 5 from the lookahead output to the compositor input.
 The lookahead carries only the flags of ``pixel_t``, since no unit after
 the falloff uses the position.
 
+In the 1.2 GHz grade the falloff takes its ``pixel_t`` from the coordinate
+generator's first stage (``early_pixel``), two stages ahead of the compare
+stage, and forms the weight in four stages. The inset ``sample_t.valid``
+still enters at the compare stage, so the weight leaves in the same cycle
+as in the table above. The grade's other timing changes stay inside their
+units and keep every latency.
+
 Tile fetch and bank read
 ------------------------
 
