@@ -41,6 +41,13 @@ GRADE_UNITS = $(GRADE_DIR)/units
 grade-units: $(GRADE_SRC)/.patched
 	$(MAKE) --no-print-directory -C $(GRADE_SRC)/tests/unit BUILD=$(abspath $(GRADE_UNITS)) MACROS=$(CURDIR)/macros
 
+# the unit runs against the mutants that the top-level bench lets through
+GRADE_UNIT_MUTANTS = $(GRADE_DIR)/unit-mutants
+
+.PHONY: grade-unit-mutants
+grade-unit-mutants: $(GRADE_SRC)/.patched
+	BUILD=$(abspath $(GRADE_UNIT_MUTANTS)) MACROS=$(CURDIR)/macros python3 $(GRADE_SRC)/tests/unit/run_mutants.py
+
 # synthesis of the grade's RTL at its period
 GRADE_RTL = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(SYNTH_RTL))
 GRADE_SYNTH = $(GRADE_DIR)/synth

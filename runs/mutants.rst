@@ -312,3 +312,128 @@ allocation on corner p10 put no touch on it, so its reservation was never
 cleared, and the slot-choice check failed when it took no tile in two
 loads. With the edit of slot 37 made a no-op, the script reported the
 mutant as surviving and exited 1.
+
+Release 2.0
+-----------
+
+The mutant check on ``wrp_1200`` left six survivors, three in each draw.
+Each has the change text of a mutant of release 1.0's final check. Four of
+those survived there too. The tag-array mutants change the same cells in
+the grade's mutated netlist as the edits of ``run_mutants.py``: bit 101 of
+the periphery hit vector, the touch term of corner p10 (``primary_slot[2]``
+compared with 49 and with 23), and the Q pin of bit 5 of inset slot 35's
+sequence number. New among the survivors are slot 35's sequence bit and
+the load of ``s3_operation`` in the mesh blender.
+
+=======  ===========================================  ===================  ===============================
+grade    mutant                                       release 1.0          unit run that catches it
+=======  ===========================================  ===================  ===============================
+24       compare of periphery slot 37 loses the hit   23, survived         ``tile_fetch_compare_use``
+         of corner p01
+28       inset slot 49 touched by corner p10 without  27, survived         ``tile_fetch_no_lookup``
+         a lookup
+30       bit 5 of inset slot 35's sequence number     29, caught by        ``tile_fetch_last_reference``
+         inverted                                     ``random1``
+101      ``s3_operation`` loaded in every cycle       102, caught by       ``mesh_blend``,
+(ctrl)                                                ``reference80``      ``mesh_blend_hold``
+108      bank enable of periphery bank 1 stuck at 1   109, survived        none, equivalent in function
+(ctrl)                                                                     mode (see above)
+109      inset slot 23 touched by corner p10          110, survived        ``tile_fetch_no_lookup``
+(ctrl)   inverted
+=======  ===========================================  ===================  ===============================
+
+Release 1.1's check saw these two (its 29 and 101) caught, each by one
+run only (``random1`` and ``reference80``). In the grade's check those two
+runs catch no mutant at all. We have not traced why, and since the top-level
+bench is locked, both are answered by unit runs.
+
+The check's counts stay at 27 of 30 and 17 of 20, because it counts only
+the benches of the top. The unit runs below do not change them.
+
+Stage 3 operation
+~~~~~~~~~~~~~~~~~
+
+The mutant sets the select of the load multiplexer of ``s3_operation`` to 1
+and leaves ``s3_blend``, ``s3_beat`` and ``s3_row`` on ``flow & s2_valid``.
+While stage 3 is empty nothing reads its operation, so the extra loads
+matter only while the blender holds for the vertex write register
+(``flow`` low, stage 3 holding the last component of a word). Stage 3 then
+takes stage 2's operation. With stage 2 empty this is the operation that
+stage 3 already holds, because stage 2 keeps the registers of the
+operation that it passed on. With stage 2 full it is the next one (4 after
+3, or 0 of the next column after 7), so ``word_end`` falls, the hold ends,
+and the blend is finished as component 0. The word is never written, and
+the row check of the unit bench reads the old word. Note that the
+condition is a hold with stage 2 full, not the one of `Blender stage 2`_
+above. The random run of ``mesh_blend_tb`` meets such holds in every frame
+set, and it failed with each of seeds 1 to 12 (123 to 259 errors).
+
+Blender hold run
+~~~~~~~~~~~~~~~~
+
+``mesh_blend_hold`` runs the same bench with ``+hold`` and makes the holds
+on purpose, in each state of stages 1 and 2. The memory sends a beat only
+once the blender issues operation 6 of its last buffered beat, or finds the
+buffer empty, and then waits 0 to 4 cycles, one more with each beat. The
+first operation of the next beat then follows operation 7 after as many
+idle cycles. The wait repeats every five beats, so the beats of mesh 3,
+every fourth beat, meet each wait in turn. After each vertex word is loaded
+the port is taken for 3, 0, 4, 3, 5, 2 and 30 cycles in turn. Three or more
+hold the second word of a beat, and 30 also holds the first word of the
+next column. The run has four frames of 40 to 63 cells and 97 to 160
+lines, with small mesh values and pupil fractions from 64 to 192, so a lost
+or repeated operation is seldom hidden by a clamp.
+
+The bench counts the holds by the state of stages 1 and 2 in their first
+cycle and fails with fewer than 20 of any of the three states that can
+occur. Stage 2 cannot be full with stage 1 empty there, because the
+operations of one beat issue back to back. With seed 1::
+
+    holds with stages 1 and 2 full: 86, stage 1 full and stage 2 empty: 87, both empty: 262, stage 2 full alone: 0
+    PASS mesh_blend hold: 4 frames, 22 rows, 658 clamped components
+
+==========================================  ==============================  ====================
+RTL                                         seeds 1 to 10                   holds, full / stage 1
+==========================================  ==============================  ====================
+unmodified                                  pass                            75 to 99 / 77 to 99
+``s3_operation`` loaded in every cycle      fail, 287 to 388 errors         73 to 89 / 108 to 132
+(grade 101)
+``s2_valid`` loaded while held              fail, 72 to 2,609 errors, or    167 to 192 / 57 to 66
+(release 1.0's mutant 2)                    the blender's row assertion     (five seeds)
+==========================================  ==============================  ====================
+
+The last row is the mutant of `Blender stage 2`_, which the grade's check
+still sees caught by ``gradient``. It duplicates an operation only in a
+hold with stage 1 full and stage 2 empty, and the random run caught it
+with 7 of 12 seeds. For seeds 3 to 7 of the hold run the blender's
+assertion on the row order stopped the run before the count, so its hold
+counts are of the other five. With the port never taken (every busy count 0), the
+hold run failed on its count::
+
+    ERROR at 28608000: fewer than 20 holds in a state of stages 1 and 2
+    FAIL mesh_blend: 1 errors
+
+The grade's ``run_mutants.py`` holds both blender mutants besides the four
+of the tag array. It builds the benches that each mutant's runs need and
+counts a failed run as a catch only when the bench or an assertion reports
+the failure, so a run that does not start shows ``DID NOT RUN`` and counts
+as wrong. ``make grade-unit-mutants`` runs it on the grade's copy. With
+seed 1 it took 5 minutes 16 seconds, nearly all in the eight builds::
+
+    clean         tile_fetch_compare_use     passes              2.6 s
+    clean         tile_fetch_no_lookup       passes              2.5 s
+    clean         tile_fetch_last_reference  passes              2.2 s
+    clean         mesh_blend                 passes              0.0 s
+    clean         mesh_blend_hold            passes              0.0 s
+    compare_37    tile_fetch_compare_use     caught              2.5 s  footprint errors: 1, slot model errors: 1, tag array errors: 1
+    touch_49      tile_fetch_no_lookup       caught              2.4 s  footprint errors: 4, slot model errors: 1, tag array errors: 1
+    touch_23      tile_fetch_no_lookup       caught              2.4 s  footprint errors: 4, slot model errors: 1, tag array errors: 1
+    sequence_35   tile_fetch_last_reference  caught              2.5 s  footprint errors: 18, slot model errors: 5, tag array errors: 5
+    operation_s3  mesh_blend                 caught              0.3 s  FAIL mesh_blend: 259 errors
+    operation_s3  mesh_blend_hold            caught              0.2 s  FAIL mesh_blend: 356 errors
+    valid_s2      mesh_blend_hold            caught              0.0 s  FAIL mesh_blend: 80 errors
+    all mutants caught, clean runs pass
+
+With the blender edit made a no-op, both of its runs were reported as
+``SURVIVED``, and a run pointed at a target that does not exist as ``DID
+NOT RUN``. The script exited 1 in both cases.
