@@ -87,3 +87,91 @@ B2    The footprint select fed the horizontal     serious   The selected footpri
       macro's clock-to-output, about 450 ps
       before the multiply.
 ====  ==========================================  ========  ===============================================  ===============================================
+
+Review of the 1.2 GHz grade
+---------------------------
+
+Release 2.0 (level ``wrp_1200``) changes four units for timing and two
+steps of the flow. The coordinate generator forms its vertex differences
+once a cell, the falloff forms its weight in four stages from the pixel of
+coordinate stage 1, each filter blend is ``a * 64 + (b - a) * f``, and the
+tile fetch copies the layer pitch and base at frame start. The pins are
+those of release 1.0, and the scan ordering has two fixes. These changes
+were reviewed in the same way, by working concrete cases through them. No
+case was found in which the grade's function differs from release 1.1's.
+The three faults below were in the documents that describe the grade, and
+are fixed there.
+
+====  ==========================================  ========  ===============================================  ===============================================
+id    failing case                                severity  fix                                              covered by
+====  ==========================================  ========  ===============================================  ===============================================
+G1    A tester program built from the             minor     Fixed. Scan and Spare cells give each            the scan check of the grade's sign-off, which
+      integration notes (Scan) shifts 2,728                 grade's figures, and Speed grades says           shifts every chain at its own length (run 029)
+      cycles into each ``clk`` chain. Release               that the scan patterns come from each grade's
+      2.0's chains hold 2,741 or 2,742 flops                own netlist.
+      (run 028), so 13 or 14 flops of every
+      chain are never loaded. Spare cells counts
+      825 spares in 79,748 cells with 12 in use,
+      where release 2.0 has 80,495 cells and
+      uses none.
+G2    Speed grades gives 787 Mpixel/s for the     minor     Fixed. 788 Mpixel/s, and the loss of each        none; the figures come from run 029 and the
+      1.125 GHz grade, but 16,384 pixels in                 ``clk`` synchronizer as given in Clock-domain    synchronizer report (``make sync-report``)
+      23,405 cycles at 1.125 GHz is 787.5                   crossings.
+      Mpixel/s, which run 029 gives as 788. It
+      also says that the faster grade leaves its
+      synchronizers 51 ps less to resolve. That
+      holds for the APB request synchronizer,
+      while the ``rst_n`` synchronizer, which
+      sets the MTBF, loses 11 ps.
+G3    The microarchitecture (Register file,       minor     Fixed. Both sections give the grade's            unit runs ``falloff_32``, ``falloff_64`` and
+      filters and output) has the falloff read              stages. The RTL needs no change, because the     ``falloff_128``, which change the parameters
+      ``pixel_t``, gaze, shift and table at the             parameters change only after the drain.          only while no valid inset pixel is in the first
+      compare stage, and the specification                                                                   two falloff stages
+      (Pipeline) puts ``q`` at tag compare and
+      the table read at resolve, with the grade
+      otherwise the same. The grade forms ``q``
+      in coordinate stage 2 and the segment in
+      stage 3, and reads the table at tag
+      compare. A bench that changes the gaze
+      while a valid inset pixel is in coordinate
+      stage 3 expects its weight from the new
+      gaze and gets it from the old one.
+====  ==========================================  ========  ===============================================  ===============================================
+
+The rest was checked without a fault:
+
+- Arithmetic. The horizontal blend equals ``a * (64 - f) + b * f`` for all
+  67,108,864 inputs, and the vertical blend does so for 4 million inputs
+  that include both ends of its 16-bit range. Stage 1 of the coordinate
+  generator gives ``L0`` and ``L1 - L0`` at every row fraction for every
+  corner set drawn from eight values between -512 and 511, and for
+  2 million random sets. These were one-off checks of the RTL's
+  expressions and are not kept. The blends are formed in 17 and 23 signed
+  bits against results of at most 65,472 and 4,190,208, and ``L1 - L0``
+  stays within 32,736 in 16 bits, so no input can overflow. The falloff's
+  arithmetic is release 1.1's with registers between its steps.
+- Stage alignment. The falloff's new registers are clocked by its
+  existing ``advance`` gate, so its pixel stays two advances ahead of the
+  inset flag under any stall, which the coordinate generator's unit bench
+  checks in every cycle. The active parameters change only at the end of
+  the raster's copy cycle, which ``frame_begin`` always follows, and in
+  reset, when ``frame_clk`` is open too. We worked through reset with
+  ``COMMIT`` armed, a frame start right after reset, ``COMMIT`` written
+  while idle or in the copy cycle, and back-to-back frames. In each the
+  drain empties the pipeline, and with it every fill, before the copy.
+- Scan, clock gating and reset. The ``frame_clk`` gate has ``scan_en`` on
+  its test enable and ``rst`` in its enable, as every other gate. The new
+  registers have no reset, but each loads in reset from values that the
+  reset has already made known, and none reaches a control output. The
+  scan-ordering fixes were worked on the chain end of run 027, the clock
+  inverter of run 028, and a chain whose old last flop lies mid-chain after
+  the new order, where its output net has gained a scan input. None of
+  them moves a cell whose input net has another load.
+- Timing and drop-in. The baseline (18.8 ps of slack less the 55.5 ps
+  shorter period gives -36.7 ps), the MTBF table and the drop-in check
+  agree with the runs. The check compares the outline, every pin shape,
+  the pin order on each edge and the supply shapes, which covers what
+  Speed grades claims for the abstract.
+
+The grade's unit runs ``bilinear``, ``falloff_32``, ``coord_gen`` and
+``tile_fetch_frames`` were repeated on its patched sources and passed.

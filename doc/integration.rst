@@ -15,7 +15,7 @@ and test modes:
 ===========  ==============  ==========  ===============  ===================
 grade        level           ``clk``     current release  sustained rate
 ===========  ==============  ==========  ===============  ===================
-1.125 GHz    ``wrp``         888.8 ps    1.1              787 Mpixel/s
+1.125 GHz    ``wrp``         888.8 ps    1.1              788 Mpixel/s
 1.2 GHz      ``wrp_1200``    833.3 ps    2.0              839 Mpixel/s
 ===========  ==============  ==========  ===============  ===================
 
@@ -26,9 +26,10 @@ Both are signed off at SS, 0.63 V, 100 C, with the same port budgets, the
 same ``pclk`` and shift clocks, and the same IR drop bar. A chip should
 take the slower grade unless its pixel clock needs the faster one. The
 1.2 GHz grade costs about 4% more power on the reference workload
-(73.7 mW against 70.9 mW, estimates), gives its synchronizers 51 ps less
-to resolve on ``clk`` (Clock-domain crossings), and keeps 8.0 ps of hold
-at FF against 9.4 ps.
+(73.7 mW against 70.9 mW, estimates), gives the synchronizers on ``clk``
+11 to 51 ps less to resolve at SS (11 ps for ``rst_n``, which sets the
+MTBF, see Clock-domain crossings), and keeps 8.0 ps of hold at FF against
+9.4 ps. Scan patterns, like every view, belong to one grade.
 
 Each grade drops into the other's place. Their abstracts have the same
 outline, OVERLAP rectangles, pin names, layers, positions and order, and
@@ -313,11 +314,16 @@ connects its ``D`` and adds loads to its ``QN``, and leaves ``SI``, ``SE``
 and the link from ``QN`` to the next flop as they are, so the chain stays
 whole.
 
+The 1.2 GHz grade has the same nine chains and ports, ordered the same
+way, with 2,741 or 2,742 flops on each ``clk`` chain and 87 on ``pclk``
+(run 031). Scan patterns must therefore come from each grade's own netlist.
+
 Spare cells
 -----------
 
 The macro carries 825 spare cells for metal-only changes, about 1% of the
-79,748 cells of the placed design. They stand in 24 groups and are found by
+79,748 cells of the placed design (80,495 in the 1.2 GHz grade, where none
+is in use yet). They stand in 24 groups and are found by
 name: every spare is an instance ``spare_<group>_<kind>_<n>``, for example
 ``spare_regs_nand2_3``, and its tie nets are ``spare_<group>_low_<n>``.
 ``flow/scripts/spare_cells.tcl`` places them right after the first global

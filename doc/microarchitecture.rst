@@ -153,6 +153,9 @@ pulse in a later cycle, with ``cfg_rdata[31:0]`` and ``cfg_error``).
 
 ``wrp_falloff`` takes ``pixel_t`` and the inset ``sample_t.valid`` at the
 compare stage with the gaze, shift and table, and gives ``weight[8:0]``.
+In the 1.2 GHz grade it takes ``pixel_t`` from the coordinate generator's
+first stage, reads the gaze there, the shift one stage later and the table
+at the compare stage (see Stage alignment).
 ``wrp_bilinear`` takes ``footprint_t`` and gives ``valid`` and ``rgb``.
 ``wrp_composite`` takes the inset and periphery ``valid`` and ``rgb``, the
 weight and ``pixel_t``, and gives ``pixel_t`` flags and ``data``.

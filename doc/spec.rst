@@ -451,6 +451,13 @@ inset tag stall, periphery tag stall, fill pending at bank read, and vertex
 rows not ready. It reaches every pipeline register and every SRAM read
 enable in the next cycle, with no timing exception.
 
+In the 1.2 GHz grade the falloff starts earlier and keeps the same end.
+It forms ``q`` in the second stage of coordinate generation, from the
+pixel of the first, and the segment and fraction in the third, reads the
+table at tag compare, and forms the weight at resolve. The frame
+parameters change only once the pipeline has drained, so no pixel sees a
+difference.
+
 Reference frame and memory model
 --------------------------------
 
