@@ -1,6 +1,137 @@
 Inishmore-WRP release notes
 ===========================
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz speed grade of the block, level ``wrp_1200``:
+release 1.1's function, bit-exact with its model, with the core clock at
+833.3 ps at SS (0.63 V, 100 C). It is a drop-in for release 1.1. The
+outline, pin names, layers, positions and order, and the M9 straps of its
+abstract equal release 1.1's (``make check-dropin``), so the chip's grid
+and both instances (R0 and MY) connect as before. Inside, the block was
+built anew from synthesis, so cells, repair buffers and the clock tree
+differ. Every register, response, port, timing budget and test mode is as
+in release 1.1.
+
+It was built from commit ``f468e9b`` by ``make signoff`` in a fresh clone
+with an empty build folder (run 031, ``runs/031-release-2.0.rst``). That
+target rebuilt releases 1.0 and 1.1 and signed them off as before, then
+built the grade from synthesis to GDS and signed it off with the release
+bars: ``SIGNOFF PASS`` with 29 checks, the figures record compared, every
+own check passing, the views built and held to the layout, and the
+abstract held to release 1.1's. Nothing is listed in ``signoff/pending``.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's routed block timed at 833.3 ps missed setup at SS by
+36.7 ps on 156 endpoints (run 024). Hold does not depend on the period.
+No failing path touched a port, an SRAM pin, the ``advance`` status
+registers or a clock gate's enable. Each failing stage held a multiply-add
+and one more operation, so the RTL took that operation out. The changes
+are ``grade1200/rtl.patch`` on release 1.1's RTL:
+
+=======================  ====================================  ===================================
+unit                     miss at 833.3 ps (run 024)            change
+=======================  ====================================  ===================================
+``wrp_coord_gen``        ``s1_left`` to ``s2_offset``,         vertex differences formed at cell
+                         -36.7 ps, and ``cell_word`` to        load; stage 1 forms the step
+                         ``s1_left``, -32.3 ps                 across the cell beside L0
+``wrp_falloff``          ``u_coord.pixel`` to the first        the pixel taken two stages earlier
+                         stage, -32.8 ps, and the table        and the weight formed in four
+                         read to ``weight``, -28.0 ps          stages instead of two
+``wrp_bilinear``         read stage to the first stage,        each blend as a * 64 + (b - a) * f,
+                         -25.0 ps, and to ``rgb``, -25.0 ps    one multiplier in place of two
+``wrp_tile_fetch``       ``u_regs.periph_pitch`` to            pitch and base copied beside the
+                         ``offset``, -32.0 ps                  address arithmetic at frame start
+=======================  ====================================  ===================================
+
+No change alters the latency of a pixel or a fill, and each is exact for
+every input. The frame parameters change only in the cycle before a frame
+start, when no pixel is in flight and no fill is asked for, so the tile
+fetch's copies equal the register file's wherever they are used, which an
+assertion checks in every simulation. The constraints differ from release
+1.1's in the core period alone (``grade1200/constraints.patch``). The
+grade's unit tests (``grade1200/tests.patch``, ``make grade-units``) cover
+each change, and the locked bench of release 1.1 passes unchanged at the
+new period.
+
+The flow is release 1.0's with release 1.1's pins, which it reads from
+release 1.0's pin placement, and two fixes of the scan ordering after the
+tree (``grade1200/flow.patch``, runs 027 and 028). The floorplan, SRAM
+places, grid, spare groups and clock tree method are release 1.0's.
+
+Timing before and after
+~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  =================================  =================================  =================================
+worst slack, function mode  release 1.1 at 888.8 ps (run 023)  release 1.1 at 833.3 ps (run 024)  release 2.0 at 833.3 ps (run 031)
+==========================  =================================  =================================  =================================
+setup SS                    +18.8 ps                           -36.7 ps, TNS -2.46 ns             +24.5 ps
+setup TT                    +245.1 ps                          +198.0 ps                          +182.9 ps
+setup FF                    +288.4 ps                          +240.0 ps                          +228.4 ps
+hold SS                     +28.6 ps                           +28.6 ps                           +25.6 ps
+hold TT                     +14.7 ps                           +14.7 ps                           +12.2 ps
+hold FF                     +9.4 ps                            +9.4 ps                            +8.0 ps
+==========================  =================================  =================================  =================================
+
+Shift mode keeps over 6.6 ns of setup slack at every corner, and its hold
+is that of function mode. The SLVT share rose from 8.8% to 10.3%, and the
+hold buffers fell from 4,184 to 3,624.
+
+Power and the rest
+~~~~~~~~~~~~~~~~~~
+
+On the reference workload at TT, release 2.0 takes 73.7 mW at 1.2 GHz,
+against release 1.1's 70.9 mW at 1.125 GHz. Static IR drop is 2.35%
+(16.4 mV). Both are estimates, because the SRAMs have only a typical
+view. The 16,384-pixel window takes 23,433 cycles (0.70 pixels a cycle,
+839 Mpixel/s). Placed cells fill 55.04% of the L core. Run record 029
+has the full table beside release 1.1's.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The views are those of release 1.1 in kind, built from the grade's layout
+into ``build/grade1200/handoff`` by ``make signoff`` (or ``make
+grade-handoff``) and held to the layout by ``make check-handoff``. The
+function-mode SDC carries the 833.3 ps period, and the Liberty models the
+grade's arcs. SHA-256 of the views of run 031, from their ``MANIFEST``::
+
+    file                    bytes  sha256
+    wrp.gds             121349516  39eef71149f7e0faeb7f45d77c5c4a8c7dc4fa4027068c54d193bae3d96e1ffb
+    wrp.lef                 51241  b573777468a91011b9c3582754d20db2db62fcccc4d6e3c9d13a257e5ec1e58b
+    wrp_func_ss.lib        835578  b5bff3e8b31d9f3a5ed775f7f3c2f7df12527348a9949a86fdee157a365e67d5
+    wrp_func_tt.lib        846217  1cfb210dff838d485f0dc83a3698dd8546c631a22ca5ad163f1b4232c5f4e7b8
+    wrp_func_ff.lib        839675  6c8674f960edbe99b82aa6f3ea66930aa46f7b7cfd5ad63793dc40ea05255bb1
+    wrp_shift_ss.lib       840587  bae27adbe666636573a0fbdf2ed61382c85761559e95aaf085f51cd74402cd07
+    wrp_shift_tt.lib       851164  3de151abd77e9893ab83c1e23c3d73fca40f833584256e59dc87a4c09e98f3d7
+    wrp_shift_ff.lib       844540  9fb954db789d7c82937d07014dcdae2399cadfd98e59aa495cef61d9bae4344a
+    wrp.v                16161948  32fbd4c6192ddcf82944024630ee925a3be2b19682596a14334e6cbb5f4021b6
+    wrp_pg.v             18576915  785a4ba56ca89ec6b12a7c336f3677bae81f24bc9291d371a61bdc75b9db688c
+    wrp.spef             99735724  161068262160191a80244b9db7edde682f86ef4c53929efcfa24c9a52b83fdce
+    wrp_func.sdc             4547  972bc32ab27b09e0cc9ef4a950cec7442d1d22b63e3883f47ede219f8a54a7c5
+    wrp_shift.sdc            3707  8a4cd2ae385c0c477afbf456a2034716e47da205bfd0e0f877e6cb03337bf262
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- Power and IR drop are estimates, as for release 1.1.
+- The synchronizers' MTBF rests on an assumed tau and T0 (integration
+  notes, Clock-domain crossings).
+- Of the six mutant survivors, two were caught by the top-level bench in
+  release 1.1 (inset slot 35's sequence bit and the mesh blender's stage-3
+  operation load) and are now caught by unit runs only
+  (``make grade-unit-mutants``, ``runs/mutants.rst``). Why the bench's runs
+  that caught them no longer do at 833.3 ps was not traced.
+- The scan patterns of each grade must come from its own netlist, since
+  its chains differ in length and order.
+- Release 1.0's frozen flow keeps the two scan ordering faults that the
+  grade's copy fixes. Its layouts pass equivalence and the scan check, so
+  they did not trigger there.
+- The kit has no antenna rules.
+
 Release 1.1
 -----------
 

@@ -109,8 +109,9 @@ share, an estimate from their typical view and stated power, went from
 1 ps in every mode and corner. ``doc/images/routed_1200.png`` shows the
 routed grade (``make grade-picture-routed``).
 
-The mutant check's survivors are six: four in the tile fetch's tag array
-and the periphery bank enable, which release 1.0 has too, and the mesh
-blender's stage-2 hold, which the bench's gradient case caught at
-888.8 ps but no longer meets with the bench's clocks at 833.3 ps (see
-``runs/mutants.rst``).
+The mutant check's survivors are six: four in the tile fetch's tag array,
+the periphery bank enable and the mesh blender's stage-3 operation load.
+Release 1.1's check saw two of them caught at the top, inset slot 35's
+sequence bit by ``random1`` and the stage-3 load by ``reference80``, which
+catch no mutant in the grade's check. Unit runs catch every one but the
+bank enable, which is equivalent in function mode (``runs/mutants.rst``).

@@ -29,3 +29,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 028,028-grade-chain-split.rst,GDS (scan shift failed on chain 0),,,,1,,
 029,029-grade-record.rst,GDS and whole sign-off (signoff --record),24.5,0.0,8.0,1,0,14587
 030,029-grade-record.rst,GDS and whole sign-off compared with the record (make signoff-grade),24.5,0.0,8.0,1,0,14587
+031,031-release-2.0.rst,GDS and the three sign-offs (make signoff; 1.1 and 2.0 --release),24.5,0.0,8.0,1,0,14587
