@@ -200,4 +200,4 @@ check-fails:
 
 include flow/handoff.mk
 include eco/eco.mk
-include grade1200/grade.mk grade1200/dropin.mk
+include grade1200/grade.mk grade1200/dropin.mk grade1200lp/lp.mk

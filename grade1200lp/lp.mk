@@ -1,0 +1,92 @@
+# Release 2.1: the 1.2 GHz grade with its power recovered (level
+# wrp_1200_lp). Its sources are release 2.0's patched copy with the patches
+# of grade1200lp/ on top, so that a reader sees in grade1200lp/*.patch
+# exactly what changed for power.
+
+LP_DIR ?= build/grade1200lp
+LP_SRC = $(LP_DIR)/src
+LP_PATCHES = $(sort $(wildcard grade1200lp/*.patch))
+
+.PHONY: lp-src
+
+# written in a scratch folder and copied over by content, as the grade's copy
+lp-src: $(LP_SRC)/.patched
+
+$(LP_SRC)/.patched: $(GRADE_SRC)/.patched $(LP_PATCHES) grade1200lp/lp.mk
+	rm -rf $(LP_DIR)/src.new
+	mkdir -p $(LP_DIR)/src.new $(LP_SRC)
+	cd $(GRADE_SRC) && cp -r . $(abspath $(LP_DIR))/src.new/
+	rm -f $(LP_DIR)/src.new/.patched
+	for p in $(LP_PATCHES); do \
+	  patch --quiet --no-backup-if-mismatch -p1 -d $(LP_DIR)/src.new < $$p || exit 1; \
+	done
+	! find $(LP_DIR)/src.new -name '*.rej' -o -name '*.orig' | grep .
+	rsync -r --checksum --delete --exclude .patched $(LP_DIR)/src.new/ $(LP_SRC)/
+	rm -rf $(LP_DIR)/src.new
+	touch $@
+
+# unit testbenches and the unit runs against the top bench's survivors
+LP_UNITS = $(LP_DIR)/units
+LP_UNIT_MUTANTS = $(LP_DIR)/unit-mutants
+
+.PHONY: lp-units lp-unit-mutants
+lp-units: $(LP_SRC)/.patched
+	$(MAKE) --no-print-directory -C $(LP_SRC)/tests/unit BUILD=$(abspath $(LP_UNITS)) MACROS=$(CURDIR)/macros
+
+lp-unit-mutants: $(LP_SRC)/.patched
+	BUILD=$(abspath $(LP_UNIT_MUTANTS)) MACROS=$(CURDIR)/macros python3 $(LP_SRC)/tests/unit/run_mutants.py
+
+# synthesis at the grade's period
+LP_RTL = $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(SYNTH_RTL))
+LP_SYNTH = $(LP_DIR)/synth
+
+.PHONY: lp-synth
+lp-synth: $(LP_SRC)/.patched
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(LP_SYNTH) SYNTH_RTL="$(LP_RTL)" \
+	  SYNTH_SDC=$(LP_SRC)/constraints/wrp_func.sdc
+
+# The layout flow, with release 1.0's pins as the grade's, for example
+# make lp-place, lp-finish or lp-check-floorplan.
+LP_WORK = $(LP_DIR)/flow
+LP_STAGES = $(abspath $(LP_WORK))/results/asap7/wrp/base
+LP_VARS = LAYOUT_FLOW=$(LP_SRC)/flow LAYOUT_CONSTRAINTS=$(LP_SRC)/constraints \
+  SYNTH_NETLIST=$(LP_SYNTH)/wrp.v SYNTH_DIR=$(LP_SYNTH) SYNTH_RTL="$(LP_RTL)" \
+  SYNTH_SDC=$(LP_SRC)/constraints/wrp_func.sdc FLOW_WORK=$(LP_WORK) \
+  EARLY_TOML=signoff/wrp_1200_lp.toml EARLY_OUT=$(LP_DIR)/signoff-early \
+  GRADE_PINS=$(GRADE_PINS) FOOTPRINT_TCL=$(GRADE_PINS) EQUIV_DIR=$(LP_DIR)/equiv \
+  ROUTED_PICTURE=doc/images/routed_1200_lp.png
+
+.PHONY: $(addprefix lp-,$(GRADE_TARGETS))
+$(addprefix lp-,$(GRADE_TARGETS)): lp-%: lp-synth $(GRADE_PINS)
+	$(MAKE) --no-print-directory $* $(LP_VARS)
+
+# The whole sign-off of release 2.1, its own checks as on release 2.0, the
+# hand-off views, and the drop-in check of its abstract against release
+# 2.0's (make signoff builds that one first). LP_SIGNOFF_ARGS=--record renews
+# the record in runs/signoff.csv.
+LP_SIGNOFF_ARGS ?= --release
+LP_SIGNOFF = $(LP_DIR)/signoff-full
+LP_CHECKS = build/checks/grade1200lp
+LP_HANDOFF = HANDOFF_DIR=$(LP_DIR)/handoff HANDOFF_STAGES=$(LP_STAGES) \
+  HANDOFF_CONSTRAINTS=$(LP_SRC)/constraints
+
+.PHONY: signoff-lp lp-handoff
+signoff-lp: lp-finish
+	status=0; \
+	signoff run signoff/wrp_1200_lp.toml --out $(LP_SIGNOFF) $(LP_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory lp-check-floorplan CHECK_DEF=$(LP_STAGES)/3_place.def || status=1; \
+	$(MAKE) --no-print-directory lp-clock-report || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_PLACED=$(LP_STAGES)/6_final.odb SCAN_WORK=$(LP_CHECKS)/scan \
+	  || status=1; \
+	$(MAKE) --no-print-directory check-reset RESET_RTL="$(sort $(wildcard $(LP_SRC)/rtl/*.sv))" \
+	  RESET_WORK=$(LP_CHECKS)/reset || status=1; \
+	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(LP_SIGNOFF)/layout/final.v || status=1; \
+	$(MAKE) --no-print-directory lp-handoff || status=1; \
+	exit $$status
+
+lp-handoff:
+	status=0; \
+	$(MAKE) --no-print-directory handoff check-handoff check-handoff-fails $(LP_HANDOFF) || status=1; \
+	$(MAKE) --no-print-directory check-dropin check-dropin-fails DROPIN_REFERENCE=$(GRADE_DIR)/handoff/wrp.lef \
+	  DROPIN_LEF=$(LP_DIR)/handoff/wrp.lef DROPIN_WORK=build/dropin-lp || status=1; \
+	exit $$status
