@@ -90,3 +90,31 @@ lp-handoff:
 	$(MAKE) --no-print-directory check-dropin check-dropin-fails DROPIN_REFERENCE=$(GRADE_DIR)/handoff/wrp.lef \
 	  DROPIN_LEF=$(LP_DIR)/handoff/wrp.lef DROPIN_WORK=build/dropin-lp || status=1; \
 	exit $$status
+
+# The ten worst setup paths at SS and hold paths at FF of a sign-off, with
+# their clock paths and cell make-up, for a run record. Release 2.0's by
+# default.
+WORST_FROM ?= $(GRADE_DIR)/signoff-full
+WORST_OUT ?= build/worst-paths/worst_paths.rst
+
+.PHONY: worst-paths
+worst-paths:
+	scripts/worst_paths.py $(WORST_FROM) --out $(WORST_OUT) --work build/worst-paths/work
+
+# Power of a sign-off by part of the design (release 2.0's by default), and
+# the SRAM reads and writes per clock of an RTL copy on the reference
+# workload, counted in the locked testbench.
+POWER_FROM ?= $(GRADE_DIR)/signoff-full
+POWER_OUT ?= build/power-breakdown/power_breakdown.rst
+ACCESS_SRC ?= $(GRADE_SRC)
+ACCESS_WORK ?= build/sram-access/$(notdir $(patsubst %/src,%,$(ACCESS_SRC)))
+
+.PHONY: power-breakdown sram-access
+power-breakdown:
+	mkdir -p $(dir $(POWER_OUT))
+	scripts/power_breakdown.py $(POWER_FROM) --out $(POWER_OUT)
+
+sram-access: $(ACCESS_SRC)/.patched $(ECO_SRC)/.patched
+	mkdir -p $(ACCESS_WORK)
+	scripts/sram_access.py --src $(ACCESS_SRC) --bench $(ECO_SRC)/tb --out $(ACCESS_WORK) \
+	  --report $(ACCESS_WORK)/sram_access.rst

@@ -30,3 +30,5 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 029,029-grade-record.rst,GDS and whole sign-off (signoff --record),24.5,0.0,8.0,1,0,14587
 030,029-grade-record.rst,GDS and whole sign-off compared with the record (make signoff-grade),24.5,0.0,8.0,1,0,14587
 031,031-release-2.0.rst,GDS and the three sign-offs (make signoff; 1.1 and 2.0 --release),24.5,0.0,8.0,1,0,14587
+032,032-grade-worst-paths.rst,worst paths of release 2.0 (run 031's sign-off),24.5,0.0,8.0,,,
+034,034-lp-baseline.rst,power baseline of release 2.0 (run 031's sign-off),,,,,,
