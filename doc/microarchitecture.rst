@@ -122,6 +122,30 @@ owns the four bank wrappers and the four write queues, and gives the
 lookahead: bank address, bank read and select, and a footprint register, so
 that the filter starts from flops. A bank is written in a cycle in which it is not read.
 
+In release 2.1 each SRAM wrapper clocks its macro through its own gate
+(``u_clock_gate``), enabled by the wrapper's ``ce`` and opened by
+``scan_en``, so an SRAM is clocked only in a cycle in which it is read or
+written. ``wrp_bank_read`` also skips a bank read that would return the word
+its capture registers already hold. For each bank we keep the address of the
+last read and a valid bit, which that read sets and which ``rst`` or a queue
+write to the same address clears. A pixel whose bank address matches a valid
+entry makes no read, and the select takes that bank's word from
+``captured[b]``. The match comes from flops of the bank address stage and
+only ``advance`` is ANDed in after it, as before, so the bank enables keep
+their timing.
+
+The macro output is never used for a skipped read, because the SRAM model
+makes it unknown after any write and in any clocked cycle without a read. A
+queue write that meets a skipped read in the same cycle lands at the end of
+that cycle, after the word was taken, and it leaves the entry invalid when it
+hits the held address. The periphery is sampled at half scale, so
+neighbouring pixels mostly read the same words. On the reference workload
+the skip removes 78,124 of 86,858 periphery bank reads and 7,654 of 9,600
+inset reads. The freed bank cycles go to the write queues and fills can
+finish earlier (the reference window takes 22,921 cycles against 23,433 in
+release 2.0), while the output pixels and every latency stay those of
+release 1.1. The vertex RAM has the gate but no skip.
+
 Front end
 ---------
 

@@ -236,6 +236,29 @@ A slot becomes filled when its 16th beat has been written. A stalled
 pipeline reads no bank, so a fill that the pipeline waits for always
 completes.
 
+SRAM clocks and skipped reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.1 each of the nine SRAMs is clocked only in a cycle in which
+it is read or written, and in every cycle while ``scan_en`` is high. A bank
+read is also skipped where it is exactly redundant. Bank ``b`` of a layer is
+not read for a pixel when all of the following hold:
+
+- the last read of bank ``b`` was of the same address,
+- no write to bank ``b`` at that address has taken place since that read,
+- the core has not been in reset since that read.
+
+The pixel then uses the word of that last read, which the bank read stage
+keeps in its own registers, and never the SRAM output. A write to the held
+address in the same cycle as a skipped read comes after that read, so the
+pixel gets the old word and the next pixel that needs the address reads the
+SRAM again. The first read of each bank after a reset always reaches the
+SRAM. A frame start does not change the SRAM contents and leaves the held
+words in place. A skipped read leaves the bank to its write queue in that
+cycle, so a fill can complete earlier than in release 2.0. The output
+stream and every pipeline latency are those of release 1.1. The vertex SRAM
+is gated in the same way but never skips a read.
+
 Lookahead
 ~~~~~~~~~
 
