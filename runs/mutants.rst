@@ -343,9 +343,66 @@ grade    mutant                                       release 1.0          unit 
 =======  ===========================================  ===================  ===============================
 
 Release 1.1's check saw these two (its 29 and 101) caught, each by one
-run only (``random1`` and ``reference80``). In the grade's check those two
-runs catch no mutant at all. We have not traced why, and since the top-level
-bench is locked, both are answered by unit runs.
+run only (``random1`` and ``reference80``). In the grade's check both runs
+start, finish and pass on both mutants, and the cause is the clock period,
+not the grade's RTL. The grade's patches leave ``wrp_mesh_blend.sv`` and the
+slot and sequence logic of ``wrp_tile_fetch.sv`` as they were, and its run
+list, seeds and 40-second limit are release 1.1's. The check keeps only the
+last run of each mutant (``gradient``), so we reran its own mutated models
+with the command lines of its ``.cmd`` files and changed only
+``+period_ns``:
+
+==============  ==========  ======================================  ======================================
+core period     model       ``random1``, slot 35 sequence bit       ``reference80``, ``s3_operation``
+==============  ==========  ======================================  ======================================
+0.8888 ns       2.0         fail, 8 pixel mismatches                fail, sticky bits read 00000102
+0.8333 ns       2.0         pass, 65,595 cycles                     pass, 76,309 cycles
+0.8888 ns       1.1         fail, 8 pixel mismatches                fail, sticky bits read 00000102
+0.8333 ns       1.1         pass, 65,595 cycles                     pass, 76,309 cycles
+==============  ==========  ======================================  ======================================
+
+The failing runs print, at 0.8888 ns::
+
+    ERROR 20634.900 ns: pixel 8241 (frame 0, x 81, y 17): data 21fa4210, expected 23ca7305
+    ERROR 67136.377 ns: APB sticky bits: read 004 gave 00000102, expected 00000000 under mask 00000300
+
+The bench's APB clock stays at 5 ns while ``+period_ns`` sets the core
+clock, so the register writes before a frame take about 7% more core
+cycles at 0.8333 ns. In ``reference80`` the frame starts at core cycle
+11,150 instead of 10,478. The AXI memory model draws from the bench's one
+random stream in every core cycle (the ``arready`` draw) and for each burst
+(the latency jitter, 15 cycles unless a run sets it), so from the frame
+start on every fill and mesh burst has another latency. The first four
+mesh beats arrive at frame cycles 95 to 98 at 0.8333 ns, and at 96, 97, 98
+and 104 at 0.8888 ns.
+
+Each mutant needs one narrow event, and only the 0.8888 ns stimulus has it.
+We counted the events with monitors bound into a copy of the grade's RTL,
+outside the project. The copy reproduced the check's figures above.
+
+* The inverted bit releases inset slot 35 when a pixel 32 sequence numbers
+  away from its last reference leaves bank read. That is harmful only if a
+  pick takes the slot before the last reference itself leaves. In
+  ``random1`` at 0.8888 ns a pick took it at 20,479 ns, and pixels 8241 to
+  8248 read the new tile. At 0.8333 ns the slot was released early 54
+  times and no pick came in between. The slot is then held past its last
+  reference instead, which changes the fills (706 inset fills against 707,
+  65,595 cycles against 66,099) but no pixel, and ``random1`` does not
+  count fills.
+* The mutant loads ``s3_operation`` while the blender holds, which changes
+  it only when stage 2 holds another operation. In ``reference80`` at
+  0.8888 ns that happened at frame cycles 6,559 and 6,560 (operation 7 in
+  stage 3, 0 in stage 2). The blend that stage 3 held was then finished as
+  component 0 and STATUS.CLAMP was set. At 0.8333 ns every hold had the
+  same operation in stage 2, so the mutant never changes a register and
+  the run matches the unmodified one cycle for cycle.
+
+Nothing in the run list, the limits or the plusargs is at fault. Both
+catches in release 1.1 rested on the stimulus of one seed at one period,
+as the catch of the periphery write queue once did, and a seed chosen to
+restore them would last only until the next change of the period or of the
+bench's timing. Because the top-level bench is locked, both mutants are
+answered by the unit runs below.
 
 The check's counts stay at 27 of 30 and 17 of 20, because it counts only
 the benches of the top. The unit runs below do not change them.
