@@ -118,3 +118,18 @@ sram-access: $(ACCESS_SRC)/.patched $(ECO_SRC)/.patched
 	mkdir -p $(ACCESS_WORK)
 	scripts/sram_access.py --src $(ACCESS_SRC) --bench $(ECO_SRC)/tb --out $(ACCESS_WORK) \
 	  --report $(ACCESS_WORK)/sram_access.rst
+
+# The sign-off's power check on a second workload, the bench run with the
+# largest share of inset pixels, for release 2.0 and release 2.1 from their
+# final layouts, and the inset share of each bench case.
+INSET_CASES = reference random1 random2 backtoback gradient small capacity
+
+.PHONY: lp-power-inset inset-share
+lp-power-inset:
+	status=0; \
+	signoff run signoff/wrp_1200_inset.toml --only power --out $(GRADE_DIR)/signoff-inset || status=1; \
+	signoff run signoff/wrp_1200_lp_inset.toml --only power --out $(LP_DIR)/signoff-inset || status=1; \
+	exit $$status
+
+inset-share: $(ECO_SRC)/.patched
+	scripts/inset_share.py --model $(ECO_SRC)/model/wrp_model.py $(addprefix tests/cases/,$(INSET_CASES))
