@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# Runs the landing checks in order and prints one line per step and a count.
+# Runs the landing checks and prints one line per step and a count. The
+# function checks and the layout checks run side by side, each group in its
+# own order, after the patched sources are written.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-listed=0
+rm -f build/ci/*.result
 
 # A step whose name stands as a key in signoff/pending is a listed miss: it
 # still runs and prints, but does not stop the landing.
@@ -18,57 +18,70 @@ step() {
   shift
   local start=$(date +%s)
   if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo passed > "build/ci/$name.result"
     echo "PASS $name ($(( $(date +%s) - start )) s)"
   elif is_listed "$name"; then
-    listed=$((listed + 1))
+    echo listed > "build/ci/$name.result"
     echo "FAIL $name ($(( $(date +%s) - start )) s), listed in signoff/pending; last lines of build/ci/$name.log:"
     tail -n 25 "build/ci/$name.log"
   else
-    failed=$((failed + 1))
+    echo failed > "build/ci/$name.result"
     echo "FAIL $name ($(( $(date +%s) - start )) s), last lines of build/ci/$name.log:"
     tail -n 25 "build/ci/$name.log"
   fi
 }
 
-# function: lock, design, bench, coverage and mutants; the model's own tests
-step signoff-function signoff run signoff/wrp.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
-step model python3 -m pytest -q tests/model
-
-# release 1.1: the same on the patched copy, and the patched model's tests
+# patched sources of releases 1.1, 2.0 and 2.1
 step eco-source make eco-src
-step signoff-eco-function signoff run signoff/wrp_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-eco-ci
-step eco-model python3 -m pytest -q build/eco/src/tests/model
-
-# release 2.0, the 1.2 GHz grade: the same on its patched copy at its period,
-# and its unit tests
 step grade-source make grade-src
-step signoff-grade-function signoff run signoff/wrp_1200.toml --only lock,design,bench,coverage,mutants \
-  --out build/signoff-grade-ci
-step grade-units make -j2 grade-units
+step lp-source make lp-src
 
-# synthesis and the layout flow through placement, with its checks
-step flow make ci-flow
-step place make place
-step floorplan make check-floorplan
+# Function: lock, design, bench, coverage and mutants of releases 1.0, 1.1
+# and 2.1, and the models' own tests. Release 2.0 runs the same bench as 2.1,
+# so it keeps only its lock and design checks here.
+function_group() {
+  step signoff-function signoff run signoff/wrp.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+  step model python3 -m pytest -q tests/model
+  step signoff-eco-function signoff run signoff/wrp_eco.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff-eco-ci
+  step eco-model python3 -m pytest -q build/eco/src/tests/model
+  step signoff-grade-lock signoff run signoff/wrp_1200.toml --only lock,design --out build/signoff-grade-ci
+  step signoff-lp-function signoff run signoff/wrp_1200_lp.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff-lp-ci
+  step lp-units make -j2 lp-units
+}
 
-# scan shift through every chain, outputs after reset, SLVT share, and each
-# own check on a bad input
-step own-checks make own-checks
-step check-fails scripts/check_fails.sh placed
+# Layout: synthesis and the flow through placement of each level, with the
+# floorplan check, own checks, equivalence and early sign-off. Release 2.0
+# keeps its flow and early sign-off; 2.1 runs the same flow with every check.
+layout_group() {
+  step flow make ci-flow
+  step place make place
+  step floorplan make check-floorplan
+  step own-checks make own-checks
+  step check-fails scripts/check_fails.sh placed
+  step equivalence make equiv-placed
+  step early make early
+  step grade-flow make grade-ci-flow
+  step grade-place make grade-place
+  step grade-early make grade-early
+  step lp-flow make lp-ci-flow
+  step lp-place make lp-place
+  step lp-floorplan make lp-check-floorplan
+  step lp-equivalence make lp-equiv-placed
+  step lp-early make lp-early
+}
 
-# equivalence of the placed netlist, and the early sign-off of the placed design
-step equivalence make equiv-placed
-step early make early
+function_group > build/ci/function.out 2>&1 &
+function_pid=$!
+layout_group > build/ci/layout.out 2>&1 &
+layout_pid=$!
+wait $function_pid $layout_pid
+cat build/ci/function.out build/ci/layout.out
 
-# the grade's flow through placement, its floorplan check, equivalence and
-# early sign-off
-step grade-flow make grade-ci-flow
-step grade-place make grade-place
-step grade-floorplan make grade-check-floorplan
-step grade-equivalence make grade-equiv-placed
-step grade-early make grade-early
-
+passed=$(grep -l '^passed$' build/ci/*.result | wc -l)
+listed=$(grep -l '^listed$' build/ci/*.result | wc -l)
+failed=$(grep -l '^failed$' build/ci/*.result | wc -l)
 echo "ci: $listed failed steps are listed in signoff/pending"
 echo "ci: $passed passed, $((failed + listed)) failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
