@@ -31,4 +31,6 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 030,029-grade-record.rst,GDS and whole sign-off compared with the record (make signoff-grade),24.5,0.0,8.0,1,0,14587
 031,031-release-2.0.rst,GDS and the three sign-offs (make signoff; 1.1 and 2.0 --release),24.5,0.0,8.0,1,0,14587
 032,032-grade-worst-paths.rst,worst paths of release 2.0 (run 031's sign-off),24.5,0.0,8.0,,,
+033,033-sync-tau.rst,synchronizer characterization (transistor level),,,,,,
 034,034-lp-baseline.rst,power baseline of release 2.0 (run 031's sign-off),,,,,,
+035,035-lp-first-layout.rst,GDS and trial sign-off of release 2.1 (failed only the missing record),19.6,0.0,9.2,4,0,14656
