@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Runs the landing checks and prints one line per step and a count. The
-# function checks and the layout checks run side by side, each group in its
-# own order, after the patched sources are written.
+# Runs the landing checks and prints one line per step and a count. Two
+# groups of function checks and one of layout checks run side by side, each
+# in its own order, after the patched sources are written.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
@@ -37,18 +37,21 @@ step grade-source make grade-src
 step lp-source make lp-src
 
 # Function: lock, design, bench, coverage and mutants of releases 1.0, 1.1
-# and 2.1, and the models' own tests. Release 2.0 runs the same bench as 2.1,
-# so it keeps only its lock and design checks here.
-function_group() {
+# and 2.1, and the models' own tests, in two groups. Release 2.0 runs the
+# same bench as 2.1, so it keeps only its lock and design checks here.
+function_group_first() {
   step signoff-function signoff run signoff/wrp.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
   step model python3 -m pytest -q tests/model
+  step signoff-grade-lock signoff run signoff/wrp_1200.toml --only lock,design --out build/signoff-grade-ci
+  step lp-units make -j2 lp-units
+}
+
+function_group_second() {
   step signoff-eco-function signoff run signoff/wrp_eco.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff-eco-ci
   step eco-model python3 -m pytest -q build/eco/src/tests/model
-  step signoff-grade-lock signoff run signoff/wrp_1200.toml --only lock,design --out build/signoff-grade-ci
   step signoff-lp-function signoff run signoff/wrp_1200_lp.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff-lp-ci
-  step lp-units make -j2 lp-units
 }
 
 # Layout: synthesis and the flow through placement of each level, with the
@@ -72,12 +75,16 @@ layout_group() {
   step lp-early make lp-early
 }
 
-function_group > build/ci/function.out 2>&1 &
-function_pid=$!
+# The layout group stays in one order, since the later levels take their
+# pins from release 1.0's flow.
+function_group_first > build/ci/function_first.out 2>&1 &
+first_pid=$!
+function_group_second > build/ci/function_second.out 2>&1 &
+second_pid=$!
 layout_group > build/ci/layout.out 2>&1 &
 layout_pid=$!
-wait $function_pid $layout_pid
-cat build/ci/function.out build/ci/layout.out
+wait $first_pid $second_pid $layout_pid
+cat build/ci/function_first.out build/ci/function_second.out build/ci/layout.out
 
 passed=$(grep -l '^passed$' build/ci/*.result | wc -l)
 listed=$(grep -l '^listed$' build/ci/*.result | wc -l)
