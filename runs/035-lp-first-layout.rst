@@ -122,9 +122,8 @@ the inset (``make inset-share``), so its run is the second workload
 ``signoff/wrp_1200_inset.toml`` and ``signoff/wrp_1200_lp_inset.toml``).
 Release 2.0 draws 71.42 mW on it and release 2.1 44.29 mW, a saving of
 27.1 mW against 25.9 mW on the reference workload, so the saving is not a
-feature of the reference workload. The inset banks work harder there, but
-the periphery banks, which the skip relieves most, still serve every
-pixel.
+feature of the reference workload. In that case every pixel reads the
+inset banks as well as the periphery banks.
 
 Checks
 ------
