@@ -210,10 +210,7 @@ through a small inverter (41 ps).
 MTBF
 ~~~~
 
-The ASAP7 Liberty files carry no metastability data (no tau, T0 or
-resolution tables for any flop, at any corner), and the kit as installed
-has no transistor models to characterize them. The estimate therefore
-rests on assumed values::
+The MTBF of one synchronizer is::
 
     MTBF = exp(t_r / tau) / (T0 * f_clk * f_data)
 
@@ -234,38 +231,64 @@ synchronizer, and an acknowledge edge follows a request edge, so two edges
 of either are at least three ``pclk`` cycles apart. A request withdrawn by
 a core reset adds one edge per reset. The reset bounds follow from the
 minimum reset lengths. All of these lie far above real use, where the
-frame parameters are written a few times a frame and resets are rare. Each
-tenfold lower rate raises the tau limits below by about 4.5%.
+frame parameters are written a few times a frame and resets are rare.
 
-We assume T0 = 100 ps and tau from 10 to 20 ps at SS. Neither value comes
-from the kit. For scale, the kit's ``INVx1`` has an FO4 delay of about
-29 ps at SS (from its Liberty tables), and the tau of a latch is normally a
-fraction of a gate delay. SS is the worst corner, with the shortest t_r and
-the slowest regeneration. The MTBF of the block adds the failure rates of
-all five synchronizers. The ``pclk`` synchronizers have more than 4.6 ns to
-resolve and count for nothing (above 1e88 years each at tau = 20 ps), so
-the two on ``clk`` set the figure, the ``rst_n`` one first.
+The kit's Liberty files carry no metastability data, so we measured tau
+and T0 of ``SDFHx1_ASAP7_75t_R`` ourselves with ``make sync-tau``
+(``scripts/sync_tau.py``). It simulates the kit's extracted netlist of the
+cell in ngspice with the kit's BSIM-CMG models, at the process, supply and
+temperature of the Liberty corners. Scan enable is held low, clock and
+data have 30 ps slews and QN drives 1 fF. The extracted resistors (at most
+104 ohm) are shorted and every extracted capacitance is kept. For each
+data edge the data-to-clock offset is bisected to 0.01 fs around the point
+where QN stops switching, and the clock to output is then measured at
+distances of 0.1 fs to 10 ps above that point. We fit::
+
+    t_co = t0 - tau * ln(offset - offset_0)
+
+over the distances from 1 to 30 fs, which lie deep in the exponential
+regime and ten times above the simulator's noise (about 0.1 fs). T0 is
+taken as the width of the window of offsets whose clock to output exceeds
+the nominal one by t, written T0 * exp(-t / tau), counting both sides of
+offset_0 as equal. The nominal clock to output has the data 200 ps ahead
+of the clock. With this definition, t_r is the time beyond the nominal
+clock to output, which is what the timing report gives.
+
+======  ===============  ====  ===================  ========  =======  ========
+corner  supply, temp.    data  nominal t_co, ps     tau, ps   T0, ps   R2
+======  ===============  ====  ===================  ========  =======  ========
+SS      0.63 V, 100 C    rise  89.4                 21.2      6.75     0.99975
+SS      0.63 V, 100 C    fall  86.7                 20.6      4.14     0.99975
+TT      0.70 V, 25 C     rise  59.5                 12.9      3.28     0.99996
+TT      0.70 V, 25 C     fall  59.6                 12.7      2.60     0.99960
+======  ===============  ====  ===================  ========  =======  ========
+
+The rising data edge is the worse one at both corners, and its figures are
+used below. The block's MTBF adds the failure rates of all five
+synchronizers. The ``pclk`` synchronizers have more than 4.6 ns to resolve
+and count for nothing, so the two on ``clk`` set the figure, the ``rst_n``
+one first.
 
 =====================================  =================  =================
-MTBF of one block at SS, years         1.125 GHz          1.2 GHz
+MTBF of one block, years               1.125 GHz          1.2 GHz
 =====================================  =================  =================
-tau = 10 ps                            8.6e12             2.4e12
-tau = 15 ps                            8.3e3              3.2e3
-tau = 20 ps                            0.25               0.11
-tau for 1e9 years                      11.7 ps            11.5 ps
-tau for 10 years                       17.9 ps            17.4 ps
+SS, tau = 21.2 ps, T0 = 6.75 ps        0.64               0.28
+TT, tau = 12.9 ps, T0 = 3.28 ps        1.2e11             9.7e9
+SS, tau for 1e9 years at T0 = 6.75 ps  12.3 ps            12.1 ps
 =====================================  =================  =================
 
-So the block meets 1e9 years only while tau stays below about 11.5 ps at
-SS (12.0 ps with T0 = 10 ps). Over the upper half of the assumed range the
-conclusion does not hold: at 15 ps the block still lasts thousands of
-years, but at 20 ps it fails about every six weeks. The 1.2 GHz grade costs
-a factor of 2.6 at tau = 15 ps and lowers the tau limit by 0.2 ps. The chip
-team should take tau and T0 of ``SDFHx1_ASAP7_75t_R`` at SS from a
-characterization of the kit before relying on these figures. If tau
-exceeds about 11 ps, a third flop in the request and ``rst_n``
-synchronizers adds a whole ``clk`` period to t_r, at the cost of one
-``clk`` cycle of APB latency and reset delay.
+Neither grade reaches 1e9 years at SS. At 1.125 GHz the block fails about
+every eight months, at 1.2 GHz about every three, in both cases mostly
+through the ``rst_n`` synchronizer (0.66 and 0.35 years alone). At TT
+both grades keep more than 1e9 years. A third flop in the request and
+``rst_n`` synchronizers would add a whole ``clk`` period to t_r and raise
+the SS figure above 1e16 years for both grades, at the cost of one ``clk``
+cycle of APB latency and reset delay.
+
+Note the sensitivity at SS. One picosecond more tau lowers the MTBF about
+fourfold, and T0 acts in proportion. A fit through the two points nearest
+offset_0 alone (tau = 22.9 ps, T0 = 3.7 ps) gives an MTBF about five times
+lower.
 
 Port timing
 -----------

@@ -133,3 +133,14 @@ lp-power-inset:
 
 inset-share: $(ECO_SRC)/.patched
 	scripts/inset_share.py --model $(ECO_SRC)/model/wrp_model.py $(addprefix tests/cases/,$(INSET_CASES))
+
+# tau and T0 of the synchronizer flop from transistor-level simulation, and
+# the MTBF of both grades from them and the resolution times of the
+# sign-off layouts
+SYNC_TAU_DIR ?= build/sync-tau
+
+.PHONY: sync-tau
+sync-tau:
+	mkdir -p $(SYNC_TAU_DIR)
+	scripts/sync_tau.py --work $(SYNC_TAU_DIR) --layouts $(SYNC_REPORT_FROM) > $(SYNC_TAU_DIR)/sync-tau.rst
+	cat $(SYNC_TAU_DIR)/sync-tau.rst
