@@ -63,12 +63,12 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous reset ports, each taken into its domain by a two-flop reset synchronizer"
+reason = "asynchronous reset ports, each taken into its domain by a reset synchronizer, of three flops on clk and two on pclk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request", "u_apb.acknowledge", "u_core_reset.stage2"]
-reason = "four-phase request and acknowledge of the APB bridge, and the core's reset state taken into pclk, each through a two-flop synchronizer"
+from = ["u_apb.request", "u_apb.acknowledge", "u_core_reset.gen_third.stage3"]
+reason = "four-phase request and acknowledge of the APB bridge, and the core's reset state taken into pclk; the request is taken into clk by three flops, the acknowledge and the reset state into pclk by two"
 
 [[crossing]]
 scheme = "qualified"
