@@ -175,3 +175,90 @@ The rest was checked without a fault:
 
 The grade's unit runs ``bilinear``, ``falloff_32``, ``coord_gen`` and
 ``tile_fetch_frames`` were repeated on its patched sources and passed.
+
+Review of release 2.1
+---------------------
+
+Release 2.1 (level ``wrp_1200_lp``) recovers the 1.2 GHz grade's power. Each
+SRAM's clock passes a clock gate of its own, open only in a cycle that
+reads or writes it, and a bank read is skipped when the bank reader's
+capture registers still hold its word. The plan was read by working cases
+through it against the bank reader, the SRAM model and view, the clock
+tree script and the sign-off's power report. P1 to P5 were found in that
+reading and fixed before the RTL was written. L1 to L3 were found in the
+release's own reading of its RTL, benches and runs.
+
+====  ==========================================  ========  ===============================================  ===============================================
+id    failing case                                severity  fix                                              covered by
+====  ==========================================  ========  ===============================================  ===============================================
+P1    Pixel n reads word 0x15 of periphery bank   serious   A skipped word comes from the bank reader's      unit bench ``bank_read_tb``: cases
+      1, and pixel n+1 needs the same word, so              capture registers, never from the macro's        ``held_word_fill``, ``neighbour_fill``,
+      its read is skipped. The bank is then idle            output. The held word is dropped by a write      ``stall_fill``, ``frame_start``,
+      and its queue writes a fill beat to word              to it and by reset (Tiles, fills and banks in    ``reset_first`` and ``random``; mutants
+      0x24. The SRAM model makes its output                 the specification).                              ``held_write``, ``held_reset``, ``held_pair``
+      unknown after that write (and in any                                                                   and ``skip_output`` (``make lp-unit-mutants``)
+      clocked cycle without a read), so a pixel
+      that selects from the macro's output takes
+      garbage.
+P2    A gate in front of each SRAM clock pin      serious   The gate takes the place and drive of 2.0's      SRAM clock arrival at SS, TT and FF beside
+      moves the SRAM clock later by its delay,              SRAM clock buffer (``ICGx4`` LVT at the pin      2.0's (``scripts/sram_clock_arrival.py``,
+      so the SRAM inputs need more hold delay               edge) and is balanced as a sink of the           runs 035 and 036); hold-buffer count
+      (50 ps at every corner) and the read path             register tree. Measures on hold buffers and      (``make lp-hold-report``)
+      loses as much at SS. Hold buffers and all             leakage leave the plan.
+      cell leakage drew under 0.4 mW in release
+      1.0, so they are no lever against a
+      13.7 mW gap.
+P3    The plan let release 2.0 leave CI, but      minor     Release 2.0 keeps its lock, design and early     the CI step list (``scripts/ci_steps.sh``)
+      every level needs its lock and early                  checks, and its flow through placement, in CI.
+      checks on every landing.                              Its bench, coverage and mutant runs leave,
+                                                            since release 2.1 runs the same bench.
+P4    A power report of the project's own would   minor     The sign-off's own power check, from             ``make lp-power-inset``: 71.42 mW for 2.0 and
+      copy a check that the sign-off makes, and             configurations whose workload is the bench       44.29 mW for 2.1 (run 035)
+      the reference window already holds the                run with the largest inset share (the
+      inset (gaze at y = 200, inset rows 8 to               back-to-back case, every pixel in the inset,
+      391), so a second workload is not shown               ``make inset-share``).
+      to differ.
+P5    The plan gave an MTBF of 0.25 years at      minor     Corrected, and the MTBF now rests on tau and     run 033 (``make sync-tau``) and the
+      tau = 20 ps for the 1.2 GHz grade; the                T0 measured at transistor level.                 integration notes, Clock-domain crossings
+      integration notes give 0.11 years (0.25
+      is the 1.125 GHz grade's).
+L1    Bank queue 1 fills while its bank is read   minor     None in the design, which is correct. The unit   unit bench case ``queue_full``; mutant
+      in every other cycle. A full flag stuck               bench gained a case that fills a queue, since    ``queue_full`` (``make lp-unit-mutants``)
+      low would let a fifth beat overwrite the              the sign-off's mutant check found this fault
+      oldest, and neither the top bench nor the             survives every run (run 035).
+      first bank reader bench ever filled a
+      queue.
+L2    A core reset comes while a fill beat is at  minor     None. The beat was accepted before the reset,    unit bench case ``reset_first``, which accepts
+      the head of a bank queue. The beat is                 and the reset drops its tile, so the word is     the write only for a beat that was queued
+      written in the first cycle of the reset,              never read. This is release 1.0's behaviour.
+      since the queue's pop does not look at
+      ``rst``.
+L3    ``rst_n`` rises within the resolution       serious   The APB request and ``rst_n`` synchronizers on   run 033 (``make sync-tau``) and the MTBF of
+      window of ``u_core_reset.stage1`` at SS.              ``clk`` have three flops. The core reset still   the 2.1 layout in the integration notes;
+      With the measured tau of 21.2 ps and T0               asserts two cycles after ``rst_n`` falls, as     the sign-off's crossing check and the bench's
+      of 6.75 ps (run 033), two flops give the              the specification and the bench ask, and         ``core_reset``, ``both_reset`` and
+      1.2 GHz block an MTBF of 0.28 years                   releases three cycles after it rises. The        ``reset_sweep`` runs; unit bench
+      (0.35 years through ``rst_n`` alone), and             ``pclk`` side takes the core's reset state from  ``tb_apb_bridge`` on five clock pairs
+      the 1.125 GHz block 0.64 years.                       the third flop alone. An APB access takes one    (run 036)
+                                                            ``clk`` cycle longer. Releases 1.1 and 2.0 keep
+                                                            two flops, which stays an open point of theirs.
+====  ==========================================  ========  ===============================================  ===============================================
+
+The rest was checked without a fault:
+
+- Exactness. A skipped read returns what the read would have, since only
+  a write changes a word and every write to the held word drops it. A
+  write in the cycle of a skipped read lands after that pixel's word is
+  taken, as the read would have gone first. The capture registers are
+  loaded in the cycle after each real read, so a pixel skipped in that
+  cycle still finds the word there. Fills may now finish earlier, which
+  changes no output pixel; the reference window is 22,921 cycles against
+  23,433.
+- Reset and scan. The SRAM gates are enabled by the access alone, not by
+  reset as the register gates are, because no SRAM state needs a reset
+  and the held words are dropped by it. In scan shift ``scan_en`` opens
+  every SRAM gate while ``ce_in`` stays low, so no SRAM is accessed.
+- Gate enable timing. The enable is the SRAM's chip enable, which
+  ``advance`` reaches, and the gate's clock pin is balanced with the flops.
+  The held-word compare comes from registers, and only ``advance`` is
+  ANDed in last. The worst setup path at SS is not an enable (run 036).
