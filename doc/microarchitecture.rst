@@ -49,6 +49,13 @@ instance                    module                notes
 ``u_axi``                   ``wrp_axi_rd``
 ==========================  ====================  ================================
 
+In release 2.1 ``u_core_reset`` and the bridge's ``u_request_sync`` are
+built with ``STAGES = 3``, which adds ``gen_third.stage3``. The core reset
+is then ``~stage2 | ~stage3``, and the bridge takes the core's reset state
+into ``pclk`` from the reset synchronizer's ``rst_state`` output
+(``~stage3``), a single register. The SRAM wrappers hold each SRAM's clock
+gate as ``u_clock_gate``.
+
 Each bank is a ``wrp_sram_256x128`` whose macro is ``u_macro``; bank ``b``
 holds row parity ``b[1]`` and word parity ``b[0]``.
 

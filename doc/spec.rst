@@ -410,6 +410,14 @@ domain through a two-flop reset synchronizer; inside, every flop has a
 synchronous reset or none. Each domain's reset is ORed into every clock
 gate enable of that domain, so gated flops see the reset too.
 
+In release 2.1 the core reset's synchronizer and the APB request's
+synchronizer into ``clk`` have three flops, because two leave the 1.2 GHz
+block under its MTBF target at SS (integration notes, Clock-domain
+crossings). The core reset still asserts two ``clk`` cycles after
+``rst_n`` falls, and it ends three cycles after ``rst_n`` rises, one cycle
+later than in the other releases. Each APB transfer takes one ``clk``
+cycle longer to reach the register file.
+
 Core reset alone (``rst_n``)
   Clears the whole core. ``rst_n`` is also the reset of the AXI port and of
   the pixel link, as ARESETn is for an AXI interface, so the fabric drops
