@@ -33,14 +33,14 @@ needs the final netlist. Each gated SRAM clock pin draws the view's
 brings the nine clock pins from 29.03 to 7.51 mW, and skipping redundant
 reads brings them to 3.03 mW. The trial sign-off measured 3.03 mW:
 
-===============================  ===========  ==============  =============
+===============================  =============  ==============  =============
 SRAM clock pins, workload        2.0 (run 031)  2.1 estimate    2.1 (trial)
-===============================  ===========  ==============  =============
-periphery banks, each            3.225        0.642           0.642
-inset banks, each                3.225        0.055           0.054
-vertex SRAM                      3.225        0.248           0.249
-all nine                         29.029       3.03            3.034
-===============================  ===========  ==============  =============
+===============================  =============  ==============  =============
+periphery banks, each            3.225          0.642           0.642
+inset banks, each                3.225          0.055           0.054
+vertex SRAM                      3.225          0.248           0.249
+all nine                         29.029         3.03            3.034
+===============================  =============  ==============  =============
 
 The skip removes 90% of the periphery bank reads and 80% of the inset bank
 reads on the workload, so the periphery banks are clocked in 19.9% of

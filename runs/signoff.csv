@@ -27,6 +27,20 @@ wrp_1200,setup_slack_ns,0.024534
 wrp_1200,synth_cells,67446
 wrp_1200,timed_endpoints,91435
 wrp_1200,wire_length_um,619428
+wrp_1200_lp,bench_window_cycles,22957
+wrp_1200_lp,cell_area_um2,14699.6
+wrp_1200_lp,core_area_um2,63867.4
+wrp_1200_lp,die_area_um2,66069.6
+wrp_1200_lp,excepted_endpoints,2500
+wrp_1200_lp,exceptions,15
+wrp_1200_lp,hold_slack_ns,0.00953
+wrp_1200_lp,max_delays_ns,15.8333
+wrp_1200_lp,period_ns,0.8333
+wrp_1200_lp,power_mw,47.7401
+wrp_1200_lp,setup_slack_ns,0.021167
+wrp_1200_lp,synth_cells,68166
+wrp_1200_lp,timed_endpoints,91749
+wrp_1200_lp,wire_length_um,620417
 wrp_eco,bench_window_cycles,23405
 wrp_eco,cell_area_um2,14582.6
 wrp_eco,core_area_um2,63867.4
