@@ -147,23 +147,36 @@ Clock-domain crossings
 ----------------------
 
 ``clk`` and ``pclk`` are asynchronous, and so are ``rst_n`` and ``presetn``
-to both. Five signals enter a clock domain through a two-flop synchronizer.
-The other signals that cross, the address, write data and answer held by
-the APB bridge, stay stable while the synchronized request or acknowledge
+to both. Five signals enter a clock domain through a synchronizer. The
+other signals that cross, the address, write data and answer held by the
+APB bridge, stay stable while the synchronized request or acknowledge
 that qualifies them is up, so they need none.
 
-============================  ==========================================  ========
-synchronizer                  signal                                      clock
-============================  ==========================================  ========
-``u_apb.u_request_sync``      APB request (``u_apb.request``)             ``clk``
-``u_core_reset``              ``rst_n``                                   ``clk``
-``u_apb.u_acknowledge_sync``  acknowledge (``u_apb.acknowledge``)         ``pclk``
-``u_apb.u_core_reset_sync``   core reset state (``u_core_reset.stage2``)  ``pclk``
-``u_apb_reset``               ``presetn``                                 ``pclk``
-============================  ==========================================  ========
+============================  ===================================  ========  ===========  =======
+synchronizer                  signal                               clock     flops, 1.1   flops,
+                                                                             and 2.0      2.1
+============================  ===================================  ========  ===========  =======
+``u_apb.u_request_sync``      APB request (``u_apb.request``)      ``clk``   2            3
+``u_core_reset``              ``rst_n``                            ``clk``   2            3
+``u_apb.u_acknowledge_sync``  acknowledge (``u_apb.acknowledge``)  ``pclk``  2            2
+``u_apb.u_core_reset_sync``   core reset state                     ``pclk``  2            2
+``u_apb_reset``               ``presetn``                          ``pclk``  2            2
+============================  ===================================  ========  ===========  =======
 
-The kit has no synchronizer cell, so every first stage is the ordinary
-scan flop ``SDFHx1_ASAP7_75t_R``.
+The kit has no synchronizer cell, so every stage is the ordinary scan flop
+``SDFHx1_ASAP7_75t_R``. The core reset state is ``u_core_reset.stage2`` in
+releases 1.1 and 2.0 and ``u_core_reset.gen_third.stage3`` in release 2.1.
+
+Release 2.1 gives the two synchronizers on ``clk`` a third flop
+(``gen_third.stage3``), because two flops leave the 1.2 GHz block far
+under 1e9 years at SS (see MTBF below). The request then reaches the core
+one ``clk`` cycle later, so every APB access takes one ``clk`` cycle
+longer. The core reset still asserts two ``clk`` cycles after ``rst_n``
+falls, but it ends three cycles after ``rst_n`` rises, one cycle later
+than before. It is formed as ``~stage2 | ~stage3``, so a late ``stage2``
+cannot end the reset early in part of the domain. The ``pclk`` side takes
+the core reset state from ``stage3`` alone and sees both of its edges one
+``clk`` cycle later. The ``pclk`` synchronizers keep two flops.
 
 Resolution time
 ~~~~~~~~~~~~~~~
@@ -207,6 +220,38 @@ scan input of a flop in ``u_inset_fetch`` over a long wire (4.6 fF, which
 gives 115 ps of clock to output at SS), and reaches the second stage
 through a small inverter (41 ps).
 
+In a three-flop synchronizer, a first stage that has not settled when the
+second samples it can leave the second stage unsettled too, and that one
+has another period to settle before the third samples it. We add both
+resolution times, which is the usual approximation::
+
+    t_r = t_r1 + t_r2
+
+Here t_r1 is the resolution time of the path from ``stage1`` to
+``stage2`` and t_r2 that of the path from ``stage2`` to
+``gen_third.stage3``, each taken as the setup slack as above. For release
+2.1, ``make lp-sync-report`` runs the same report on the sign-off layout
+with the two three-flop synchronizers named. It fails if a named
+synchronizer has no third flop fed by its second stage, or if another one
+has a third flop. Release 2.1 gives these resolution times:
+
+============================  ========  =======  =======  =======  =======  =======  =======
+\                                       SS                         TT
+--------------------------------------  -------------------------  -------------------------
+synchronizer                  clock     t_r1     t_r2     t_r      t_r1     t_r2     t_r
+============================  ========  =======  =======  =======  =======  =======  =======
+``u_apb.u_request_sync``      ``clk``     652.9    654.1   1307.0    707.0    707.8   1414.8
+``u_core_reset``              ``clk``     657.5    621.1   1278.6    709.2    683.6   1392.8
+``u_apb.u_acknowledge_sync``  ``pclk``   4816.4            4816.4   4871.4            4871.4
+``u_apb.u_core_reset_sync``   ``pclk``   4657.1            4657.1   4767.8            4767.8
+``u_apb_reset``               ``pclk``   4829.3            4829.3   4879.4            4879.4
+============================  ========  =======  =======  =======  =======  =======  =======
+
+The third flop adds about 620 to 650 ps at SS rather than a whole period,
+because the second path pays its own clock to output, setup, uncertainty
+and derates. The second stage of ``u_core_reset`` also drives the core
+reset, so its path to the third flop is the longer one (79 ps at SS).
+
 MTBF
 ~~~~
 
@@ -232,6 +277,12 @@ of either are at least three ``pclk`` cycles apart. A request withdrawn by
 a core reset adds one edge per reset. The reset bounds follow from the
 minimum reset lengths. All of these lie far above real use, where the
 frame parameters are written a few times a frame and resets are rare.
+
+In release 2.1 the sum t_r1 + t_r2 of ``u_core_reset`` holds for the end
+of the reset, which waits for ``stage3``. At the assertion ``stage2``
+drives the reset directly, but an unsettled ``stage2`` there can only start
+the reset a cycle early or late in part of the domain, which the reset's
+length covers. We still count both edges of ``rst_n`` in f_data.
 
 The kit's Liberty files carry no metastability data, so we measured tau
 and T0 of ``SDFHx1_ASAP7_75t_R`` ourselves with ``make sync-tau``
@@ -269,26 +320,41 @@ synchronizers. The ``pclk`` synchronizers have more than 4.6 ns to resolve
 and count for nothing, so the two on ``clk`` set the figure, the ``rst_n``
 one first.
 
-=====================================  =================  =================
-MTBF of one block, years               1.125 GHz          1.2 GHz
-=====================================  =================  =================
-SS, tau = 21.2 ps, T0 = 6.75 ps        0.64               0.28
-TT, tau = 12.9 ps, T0 = 3.28 ps        1.2e11             9.7e9
-SS, tau for 1e9 years at T0 = 6.75 ps  12.3 ps            12.1 ps
-=====================================  =================  =================
+=====================================  ============  ============  ============
+MTBF of one block, years               release 1.1,  release 2.0,  release 2.1,
+                                       1.125 GHz     1.2 GHz       1.2 GHz
+=====================================  ============  ============  ============
+SS, tau = 21.2 ps, T0 = 6.75 ps        0.64          0.28          1.1e13
+TT, tau = 12.9 ps, T0 = 3.28 ps        1.2e11        9.7e9         1.0e34
+SS, tau for 1e9 years at T0 = 6.75 ps  12.3 ps       12.1 ps       25.0 ps
+=====================================  ============  ============  ============
 
-Neither grade reaches 1e9 years at SS. At 1.125 GHz the block fails about
-every eight months, at 1.2 GHz about every three, in both cases mostly
-through the ``rst_n`` synchronizer (0.66 and 0.35 years alone). At TT
-both grades keep more than 1e9 years. A third flop in the request and
-``rst_n`` synchronizers would add a whole ``clk`` period to t_r and raise
-the SS figure above 1e16 years for both grades, at the cost of one ``clk``
-cycle of APB latency and reset delay.
+Releases 1.1 and 2.0 stay under 1e9 years at SS, which is an open point of
+both. At 1.125 GHz the block fails about every eight months, at 1.2 GHz
+about every three, in both cases mostly through the ``rst_n``
+synchronizer (0.66 and 0.35 years alone). At TT both keep more than 1e9
+years. Release 2.1 reaches 1.1e13 years at SS and keeps 1e9 years up to
+a tau of 25.0 ps, against 21.2 ps measured. Its two ``clk`` synchronizers set the
+figure together:
 
-Note the sensitivity at SS. One picosecond more tau lowers the MTBF about
-fourfold, and T0 acts in proportion. A fit through the two points nearest
-offset_0 alone (tau = 22.9 ps, T0 = 3.7 ps) gives an MTBF about five times
-lower.
+============================  =========  ===========  ===========  ===========
+synchronizer                  f_data,    MTBF at SS,  MTBF at TT,  tau limit
+                              MHz        years        years        at SS, ps
+============================  =========  ===========  ===========  ===========
+``u_apb.u_request_sync``      66.67      3.4e13       4.2e34       25.5
+``u_core_reset``              37.50      1.6e13       1.3e34       25.3
+``u_apb.u_acknowledge_sync``  66.67      1.5e86       3.4e151      97.5
+``u_apb.u_core_reset_sync``   37.50      1.5e83       2.0e148      95.4
+``u_apb_reset``               50.00      3.8e86       8.5e151      98.3
+block                                    1.1e13       1.0e34       25.0
+============================  =========  ===========  ===========  ===========
+
+Note the sensitivity at SS. For releases 1.1 and 2.0 one picosecond more
+tau lowers the MTBF about fourfold, and T0 acts in proportion. A fit
+through the two points nearest offset_0 alone (tau = 22.9 ps, T0 = 3.7 ps)
+gives an MTBF about five times lower. Release 2.1 has twice the t_r, so
+one picosecond of tau costs it about a factor of 17, and the two-point fit
+gives 2.2e11 years, still above the target.
 
 Port timing
 -----------

@@ -144,3 +144,28 @@ sync-tau:
 	mkdir -p $(SYNC_TAU_DIR)
 	scripts/sync_tau.py --work $(SYNC_TAU_DIR) --layouts $(SYNC_REPORT_FROM) > $(SYNC_TAU_DIR)/sync-tau.rst
 	cat $(SYNC_TAU_DIR)/sync-tau.rst
+
+# MTBF of release 2.1's synchronizers at SS and TT from the resolution times
+# of its sign-off layout, with the tau and T0 measured in run 033. The
+# request and rst_n synchronizers on clk have three flops.
+LP_SYNC_FROM ?= $(LP_SIGNOFF)
+LP_SYNC_DIR ?= $(LP_DIR)/sync-report
+LP_SYNC_CONFIG ?= signoff/wrp_1200_lp.toml
+LP_SYNC_THREE_FLOP ?= u_core_reset u_apb.u_request_sync
+SYNC_TAU_SS ?= 21.205
+SYNC_T0_SS ?= 6.754
+SYNC_TAU_TT ?= 12.926
+SYNC_T0_TT ?= 3.281
+LP_SYNC_ARGS = --config $(LP_SYNC_CONFIG) $(if $(strip $(LP_SYNC_THREE_FLOP)),--three-flop $(LP_SYNC_THREE_FLOP))
+
+.PHONY: lp-sync-report
+lp-sync-report:
+	for signoff in $(LP_SYNC_FROM); do \
+	  test -f $$signoff/report.json || { echo "$$signoff has no report.json"; exit 1; }; \
+	done
+	mkdir -p $(LP_SYNC_DIR)
+	scripts/sync_resolution.py $(LP_SYNC_FROM) --work $(LP_SYNC_DIR)/SS --corners SS --tau $(SYNC_TAU_SS) \
+	  --t0 $(SYNC_T0_SS) $(LP_SYNC_ARGS) > $(LP_SYNC_DIR)/sync-report-SS.rst
+	scripts/sync_resolution.py $(LP_SYNC_FROM) --work $(LP_SYNC_DIR)/TT --corners TT --tau $(SYNC_TAU_TT) \
+	  --t0 $(SYNC_T0_TT) $(LP_SYNC_ARGS) > $(LP_SYNC_DIR)/sync-report-TT.rst
+	cat $(LP_SYNC_DIR)/sync-report-SS.rst $(LP_SYNC_DIR)/sync-report-TT.rst

@@ -118,6 +118,65 @@ RTL is unchanged. A third flop in the request and ``rst_n`` synchronizers,
 which adds one ``clk`` period to t_r, would give about 1e18 years
 (1.125 GHz) and 3e16 years (1.2 GHz) at SS by the same formula.
 
+Release 2.1
+-----------
+
+Release 2.1 has three flops on the request and ``rst_n`` synchronizers
+(run 036). ``scripts/sync_resolution.py`` now takes the names of the
+three-flop synchronizers, times the path from ``stage2`` to
+``gen_third.stage3`` of each as it times the first, and uses
+t_r = t_r1 + t_r2 in the MTBF. It exits 1 when a named synchronizer has no
+third flop fed by its second stage, or when an unnamed one has one.
+``make lp-sync-report`` ran it on release 2.1's sign-off layout
+(``build/grade1200lp/signoff-full``, sign-off PASS) with the tau and T0 of
+the rising edge above, one corner at a time, in 9.6 minutes::
+
+    u_apb.u_request_sync              u_apb.request                  clk    833.3   96.0             22.9   34.4   -0.2   27.0         652.9   685.6
+    u_apb.u_request_sync, third flop  u_apb.u_request_sync.stage2    clk    833.3   95.1             22.4   34.3   -0.3   27.0         654.1   686.8
+    u_core_reset                      rst_n                          clk    833.3   102.7            21.4   24.5   -0.1   27.0         657.5   690.5
+    u_core_reset, third flop          u_core_reset.stage2            clk    833.3   65.5             79.2   33.0   -7.4   27.0         621.1   658.8
+    ...
+    u_apb.u_request_sync      1200.0     66.67       1307.0  3.4e13         25.5
+    u_core_reset              1200.0     37.50       1278.6  1.6e13         25.3
+    block                                                    1.1e13         25.0
+
+=====================  ==============  ==============  ==============  ==============
+MTBF, years            2.0, SS         2.1, SS         2.0, TT         2.1, TT
+=====================  ==============  ==============  ==============  ==============
+request synchronizer   1.4             3.4e13          7.0e10          4.2e34
+``rst_n``              0.35            1.6e13          1.1e10          1.3e34
+synchronizer
+block                  0.28            1.1e13          9.7e9           1.0e34
+tau limit at SS        12.1 ps         25.0 ps
+=====================  ==============  ==============  ==============  ==============
+
+The ``pclk`` synchronizers keep two flops and more than 4.6 ns of t_r.
+The third flop adds 654 and 621 ps at SS, not the whole 833.3 ps period
+that the estimate above assumed, because the second path pays its own
+clock to output, setup, uncertainty and derates. Release 2.1 therefore
+reaches 1.1e13 years rather than 3e16, still four decades above the
+target. The two-point fit (tau = 22.9 ps, T0 = 3.7 ps) would give
+2.2e11 years.
+
+The changed script gave the same report as before, line for line, on the
+sign-off layouts of releases 1.1 and 2.0 of run 031 at SS and TT, so
+their figures above stand. Run on the two-flop trial layout of release 2.1
+with both synchronizers named, ``make lp-sync-report`` stopped with::
+
+    sync_resolution: build/grade1200lp/signoff-trial SS: u_apb.u_request_sync has no third flop u_apb.u_request_sync.gen_third.stage3 fed by u_apb.u_request_sync.stage2$_SDFF_PP0_
+    sync_resolution: build/grade1200lp/signoff-trial SS: u_core_reset has no third flop u_core_reset.gen_third.stage3 fed by u_core_reset.stage2$_DFF_P_
+    make: *** [grade1200lp/lp.mk:165: lp-sync-report] Error 1
+
+The script alone, on the three-flop layout with only ``u_core_reset``
+named, exited 1 with::
+
+    sync_resolution: build/grade1200lp/signoff-full SS: u_apb.u_request_sync has a third flop, u_apb.u_request_sync.gen_third.stage3$_SDFF_PP0_, but is not named as three-flop
+
+Release 2.1 was not timed at FF. The sum t_r1 + t_r2 is the usual
+approximation and was not checked at transistor level, and that an
+unsettled ``stage2`` at the assertion of the core reset does no harm rests
+on the reset's length alone.
+
 Checks on bad inputs
 --------------------
 

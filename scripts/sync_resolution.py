@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Resolution time of the two-flop synchronizers on sign-off layouts, and their MTBF.
+"""Resolution time of the synchronizers on sign-off layouts, and their MTBF.
 
   scripts/sync_resolution.py build/signoff-eco build/grade1200/signoff-full --work build/sync-report
+  scripts/sync_resolution.py build/grade1200lp/signoff-full --work build/grade1200lp/sync-report \\
+    --config signoff/wrp_1200_lp.toml --three-flop u_core_reset u_apb.u_request_sync
 
 Each sign-off folder is timed at each corner in a session of its own, one
 after the other, from the sign-off's Liberty files, layout, parasitics and
@@ -20,6 +22,7 @@ from pathlib import Path
 CORNERS = ["SS", "TT", "FF"]
 SCHEMES = ("synchroniser", "reset")
 YEAR = 365.25 * 24 * 3600
+THIRD_STAGE = "gen_third.stage3"
 
 # Upper bound on the edges per second of each synchronized signal, as a
 # fraction of a clock's frequency. A request or acknowledge edge waits for the
@@ -30,6 +33,7 @@ EDGE_RATES = {
     "u_apb.request": ("pclk", 1 / 3),
     "u_apb.acknowledge": ("pclk", 1 / 3),
     "u_core_reset.stage2": ("clk", 1 / 32),
+    "u_core_reset.gen_third.stage3": ("clk", 1 / 32),
     "rst_n": ("clk", 1 / 32),
     "presetn": ("pclk", 1 / 4),
 }
@@ -44,7 +48,8 @@ def run(signoff, mode, corner, work, threads):
     table = stem.with_suffix(".tsv")
     table.unlink(missing_ok=True)
     env = dict(os.environ, SYNC_SIGNOFF=str(signoff.resolve()), SYNC_MODE=mode, SYNC_CORNER=corner,
-               SYNC_OUT=str(table.resolve()), SYNC_REPORT=str(stem.with_suffix(".rpt").resolve()))
+               SYNC_OUT=str(table.resolve()), SYNC_REPORT=str(stem.with_suffix(".rpt").resolve()),
+               SYNC_THIRD_STAGE=THIRD_STAGE)
     script = Path(__file__).resolve().parent / "sync_resolution.tcl"
     with open(stem.with_suffix(".log"), "w") as log:
         status = subprocess.run([os.environ.get("OPENROAD", "openroad"), "-no_splash", "-no_init", "-threads",
@@ -59,6 +64,7 @@ def read(table):
         return None
     clocks = {}
     syncs = {}
+    thirds = {}
     without = {}
     for row in rows:
         if row[0] == "clock":
@@ -69,22 +75,56 @@ def read(table):
             syncs[first] = dict(second=second, capture=capture, source=source, source_clock=source_clock,
                                 launch=launch, q=q, d=d, latency=latency, setup=setup, required=required,
                                 slack=slack)
+        elif row[0] == "third":
+            first, second, third = row[1:4]
+            launch, q, d, latency, setup, required, slack = map(float, row[4:11])
+            thirds[first] = dict(launcher=second, third=third, launch=launch, q=q, d=d, latency=latency,
+                                 setup=setup, required=required, slack=slack)
         elif row[0] == "without":
             without[(row[1], row[2])] = float(row[3])
     for first, sync in syncs.items():
-        if ("uncertainty", first) not in without or ("uncertainty_and_derate", first) not in without:
+        if not derive(sync, first, clocks[sync["capture"]], without):
             return None
-        period = clocks[sync["capture"]]
-        uncertainty = without[("uncertainty", first)] - sync["slack"]
-        reconvergence = sync["required"] + uncertainty + sync["setup"] - period - sync["latency"]
-        sync.update(period=period, clock_to_output=sync["q"] - sync["launch"], path=sync["d"] - sync["q"],
-                    uncertainty=uncertainty, skew=sync["latency"] + reconvergence - sync["launch"],
-                    bare=without[("uncertainty_and_derate", first)])
-    return {"clocks": clocks, "syncs": syncs}
+    for first, third in thirds.items():
+        if first not in syncs or not derive(third, third["launcher"], clocks[syncs[first]["capture"]], without):
+            return None
+    return {"clocks": clocks, "syncs": syncs, "thirds": thirds}
+
+
+# splits the slack of one stage-to-stage path, launched by the register
+# launcher, into its parts
+def derive(path, launcher, period, without):
+    if ("uncertainty", launcher) not in without or ("uncertainty_and_derate", launcher) not in without:
+        return False
+    uncertainty = without[("uncertainty", launcher)] - path["slack"]
+    reconvergence = path["required"] + uncertainty + path["setup"] - period - path["latency"]
+    path.update(period=period, clock_to_output=path["q"] - path["launch"], path=path["d"] - path["q"],
+                uncertainty=uncertainty, skew=path["latency"] + reconvergence - path["launch"],
+                bare=without[("uncertainty_and_derate", launcher)])
+    return True
 
 
 def name(first):
     return first.split("$")[0].removesuffix(".stage1")
+
+
+# The stage-to-stage paths of each synchronizer, first to second and, for the
+# synchronizers named as three-flop, second to third. A named synchronizer
+# without its third flop fails, and so does a third flop that is not named.
+def stage_paths(data, three_flop):
+    paths = {}
+    problems = []
+    for first, sync in data["syncs"].items():
+        third = data["thirds"].get(first)
+        if name(first) in three_flop and third is None:
+            problems.append(f"{name(first)} has no third flop {name(first)}.{THIRD_STAGE} fed by {sync['second']}")
+        elif third is not None and name(first) not in three_flop:
+            problems.append(f"{name(first)} has a third flop, {third['third']}, but is not named as three-flop")
+        paths[first] = [sync] if third is None else [sync, third]
+    missing = set(three_flop) - {name(first) for first in data["syncs"]}
+    if missing:
+        problems.append(f"no synchronizer {', '.join(sorted(missing))} found")
+    return paths, problems
 
 
 def declared_sources(config):
@@ -104,7 +144,11 @@ def table(header, rows):
 
 
 # MTBF = exp(t_r / tau) / (T0 f_clk f_data), in years, as a base-10 logarithm
-# so that the pclk synchronizers do not overflow
+# so that the pclk synchronizers do not overflow. t_r is the setup slack of
+# the stage1 to stage2 path as the sign-off times it, that is
+# period - (clock to output + path + setup) + skew - uncertainty. A
+# three-flop synchronizer resolves over two such paths, so its t_r is
+# t_r1 + t_r2, with t_r2 the slack of the stage2 to stage3 path.
 def log_mtbf(resolution, tau, t0, f_clock, f_data):
     return resolution / tau / math.log(10) - math.log10(t0 * 1e-12 * f_clock * f_data * YEAR)
 
@@ -138,6 +182,8 @@ def main():
     parser.add_argument("--tau", type=float, nargs="+", default=[10, 15, 20], help="assumed tau, ps")
     parser.add_argument("--t0", type=float, default=100, help="assumed T0, ps")
     parser.add_argument("--target", type=float, default=1e9, help="MTBF of one block, years")
+    parser.add_argument("--three-flop", nargs="+", default=[], metavar="SYNCHRONIZER",
+                        help="synchronizers with a third flop, which every layout must have")
     args = parser.parse_args()
 
     found = {}
@@ -172,11 +218,24 @@ def main():
     if unbounded:
         print(f"sync_resolution: no edge rate for {sorted(unbounded)}", file=sys.stderr)
         return 1
+    paths = {}
+    for key, data in found.items():
+        paths[key], problems = stage_paths(data, args.three_flop)
+        for problem in problems:
+            print(f"sync_resolution: {key[0]} {key[1]}: {problem}", file=sys.stderr)
+        if problems:
+            return 1
+
+    def resolved_time(key, first):
+        return sum(path["slack"] for path in paths[key][first])
 
     firsts = stages[first_key]
     print("Synchronizer resolution time, ps: t_r = period - (clock to output + path + setup) + skew - uncertainty,")
     print("with the sign-off's 5% derates. Skew is the capture latency less the launch latency, with the")
     print("reconvergence credit. The last column leaves out the uncertainty and the derates.")
+    if args.three_flop:
+        print("A three-flop synchronizer has a second row for its stage2 to stage3 path, and its t_r in the")
+        print("later tables is the sum of both rows, t_r1 + t_r2.")
     for signoff in args.signoff:
         for corner in args.corners:
             data = found[(signoff, corner)]
@@ -184,17 +243,20 @@ def main():
             rows = []
             for first in firsts:
                 sync = data["syncs"][first]
-                rows.append([name(first), sync["source"], sync["capture"], f"{sync['period']:.1f}",
-                             f"{sync['clock_to_output']:.1f}", f"{sync['path']:.1f}", f"{sync['setup']:.1f}",
-                             f"{sync['skew']:+.1f}", f"{sync['uncertainty']:.1f}", f"{sync['slack']:.1f}",
-                             f"{sync['bare']:.1f}"])
+                for index, path in enumerate(paths[(signoff, corner)][first]):
+                    title = name(first) if index == 0 else f"{name(first)}, third flop"
+                    source = sync["source"] if index == 0 else sync["second"].split("$")[0]
+                    rows.append([title, source, sync["capture"], f"{path['period']:.1f}",
+                                 f"{path['clock_to_output']:.1f}", f"{path['path']:.1f}", f"{path['setup']:.1f}",
+                                 f"{path['skew']:+.1f}", f"{path['uncertainty']:.1f}", f"{path['slack']:.1f}",
+                                 f"{path['bare']:.1f}"])
             print(table(["synchronizer", "from", "clock", "period", "clock to output", "path", "setup", "skew",
                          "uncertainty", "t_r", "t_r bare"], rows))
 
     print("\nt_r by layout and corner, ps:\n")
     header = ["synchronizer", "clock"] + [f"{label(s)} {c}" for s in args.signoff for c in args.corners]
     rows = [[name(first), found[first_key]["syncs"][first]["capture"]]
-            + [f"{found[(s, c)]['syncs'][first]['slack']:.1f}" for s in args.signoff for c in args.corners]
+            + [f"{resolved_time((s, c), first):.1f}" for s in args.signoff for c in args.corners]
             for first in firsts]
     print(table(header, rows))
 
@@ -210,9 +272,10 @@ def main():
             f_clock = 1e12 / data["clocks"][sync["capture"]]
             rate_clock, fraction = EDGE_RATES[sync["source"]]
             f_data = fraction * 1e12 / data["clocks"][rate_clock]
-            entries.append((sync["slack"], f_clock, f_data))
-            rows.append([name(first), f"{f_clock / 1e6:.1f}", f"{f_data / 1e6:.2f}", f"{sync['slack']:.1f}"]
-                        + [years(log_mtbf(sync["slack"], tau, args.t0, f_clock, f_data)) for tau in args.tau]
+            resolved = resolved_time((signoff, corner), first)
+            entries.append((resolved, f_clock, f_data))
+            rows.append([name(first), f"{f_clock / 1e6:.1f}", f"{f_data / 1e6:.2f}", f"{resolved:.1f}"]
+                        + [years(log_mtbf(resolved, tau, args.t0, f_clock, f_data)) for tau in args.tau]
                         + [f"{tau_limit([entries[-1]], args.t0, args.target):.1f}"])
         block = [years(-math.log10(sum(10 ** -log_mtbf(resolution, tau, args.t0, f_clock, f_data)
                                        for resolution, f_clock, f_data in entries))) for tau in args.tau]

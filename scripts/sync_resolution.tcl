@@ -1,4 +1,4 @@
-# Resolution time of every two-flop synchronizer in one mode and corner of a sign-off's layout,
+# Resolution time of every synchronizer in one mode and corner of a sign-off's layout,
 # for scripts/sync_resolution.py
 
 source [file join [file dirname [file normalize [info script]]] signoff_session.tcl]
@@ -138,6 +138,43 @@ foreach name [lsort [dict keys $crossing]] {
     [list [get_full_name $load] $capture [register_name $source] $source_clock]
 }
 row first_stages [dict size $first_stages]
+
+# third stages
+# The third flop of a synchronizer sits beside its first stage under the
+# name that SYNC_THIRD_STAGE gives. The reset synchronizer's second stage
+# also drives the reset itself, so the third flop is found by name, and it
+# must take its data from the second stage.
+set third_stages [dict create]
+dict for {first stage} $first_stages {
+  lassign $stage second capture
+  regsub {\.stage1(\$.*)?$} $first {} base
+  set thirds {}
+  foreach cell [dict keys $registers] {
+    if {[regsub {\$.*$} $cell {}] eq "$base.$::env(SYNC_THIRD_STAGE)"} {
+      lappend thirds $cell
+    }
+  }
+  if {[llength $thirds] == 0} {
+    continue
+  }
+  if {[llength $thirds] > 1} {
+    error "several third stages for $first: $thirds"
+  }
+  set third [lindex $thirds 0]
+  set second_cell [get_full_name [get_cells -of_objects [get_pins $second]]]
+  set ends {}
+  foreach end [sta::find_timing_paths -from [get_cells $second_cell] -to [get_cells $third] -path_delay max \
+                 -group_path_count 10 -endpoint_path_count 1] {
+    if {![scan_pin [$end pin]] && [clock_name [$end target_clk]] eq $capture} {
+      lappend ends [get_full_name [$end pin]]
+    }
+  }
+  if {[llength $ends] != 1} {
+    error "$third takes no data from $second_cell on $capture"
+  }
+  dict set third_stages $first [list $second_cell [lindex $ends 0]]
+}
+row third_stages [dict size $third_stages]
 foreach clock [all_clocks] {
   row clock [get_full_name $clock] [format %.2f [get_property $clock period]]
 }
@@ -164,16 +201,38 @@ dict for {first stage} $first_stages {
   report_checks -from [get_cells $first] -to [get_pins $second] -path_delay max -format full_clock_expanded \
     -fields {slew cap input_pins} -digits 2 >> $report
 }
+dict for {first stage} $third_stages {
+  lassign $stage second third
+  set launch [get_property [dict get $registers $second] arrival_max_rise]
+  set end [stage_path $second $third]
+  if {$end eq ""} {
+    error "no path from $second to $third"
+  }
+  row third $first $second [get_full_name [get_cells -of_objects [get_pins $third]]] \
+    [format %.2f $launch] [ps [[[$end path] start_path] arrival]] [ps [$end data_arrival_time]] \
+    [ps [$end target_clk_delay]] [ps [$end margin]] [ps [$end data_required_time]] [ps [$end slack]]
+  report_checks -from [get_cells $second] -to [get_pins $third] -path_delay max -format full_clock_expanded \
+    -fields {slew cap input_pins} -digits 2 >> $report
+}
 
 # The same paths without the setup uncertainty, and then also without the
 # derates. The first difference is the uncertainty itself.
+# Each row names the launching stage of its path.
 set_clock_uncertainty -setup 0 [all_clocks]
 dict for {first stage} $first_stages {
   row without uncertainty $first [ps [[stage_path $first [lindex $stage 0]] slack]]
 }
+dict for {first stage} $third_stages {
+  lassign $stage second third
+  row without uncertainty $second [ps [[stage_path $second $third] slack]]
+}
 unset_timing_derate
 dict for {first stage} $first_stages {
   row without uncertainty_and_derate $first [ps [[stage_path $first [lindex $stage 0]] slack]]
+}
+dict for {first stage} $third_stages {
+  lassign $stage second third
+  row without uncertainty_and_derate $second [ps [[stage_path $second $third] slack]]
 }
 
 row done
