@@ -10,32 +10,42 @@ Speed grades
 ------------
 
 The block comes in two grades with the same function, registers, ports
-and test modes:
+and test modes. The 1.2 GHz grade has two releases, of which 2.1 is the
+one to choose:
 
-===========  ==============  ==========  ===============  ===================
-grade        level           ``clk``     current release  sustained rate
-===========  ==============  ==========  ===============  ===================
-1.125 GHz    ``wrp``         888.8 ps    1.1              788 Mpixel/s
-1.2 GHz      ``wrp_1200``    833.3 ps    2.0              839 Mpixel/s
-===========  ==============  ==========  ===============  ===================
+===========  =================  ==========  =======  ===================  ==========================
+grade        level              ``clk``     release  sustained rate       power, one copy (two)
+===========  =================  ==========  =======  ===================  ==========================
+1.125 GHz    ``wrp``            888.8 ps    1.1      788 Mpixel/s         70.9 mW (141.8 mW)
+1.2 GHz      ``wrp_1200``       833.3 ps    2.0      839 Mpixel/s         73.7 mW (147.4 mW)
+1.2 GHz      ``wrp_1200_lp``    833.3 ps    2.1      856 Mpixel/s         47.7 mW (95.5 mW)
+===========  =================  ==========  =======  ===================  ==========================
 
 The sustained rate is that of the reference frame's 16,384-pixel window
-(23,405 and 23,433 cycles).
+(23,405, 23,433 and 22,957 cycles). Power is the sign-off's estimate on
+the reference workload at TT (runs 023, 031 and 037), with the SRAMs'
+stated power included; the two instances, one per eye, run the same
+workload, so two copies draw twice that. Release 2.1 gates each SRAM's
+clock by its accesses and skips redundant bank reads, and its
+synchronizers on ``clk`` have three flops, so an APB access takes one
+``clk`` cycle longer and the core reset ends one cycle later (Clock-domain
+crossings). Release 2.0 stays signed off, but its two-flop synchronizers
+miss the MTBF target at SS, as release 1.1's do.
 
 Both are signed off at SS, 0.63 V, 100 C, with the same port budgets, the
 same ``pclk`` and shift clocks, and the same IR drop bar. A chip should
-take the slower grade unless its pixel clock needs the faster one. The
-1.2 GHz grade costs about 4% more power on the reference workload
-(73.7 mW against 70.9 mW, estimates), gives the synchronizers on ``clk``
-11 to 51 ps less to resolve at SS (11 ps for ``rst_n``, which sets the
-MTBF, see Clock-domain crossings), and keeps 8.0 ps of hold at FF against
-9.4 ps. Scan patterns, like every view, belong to one grade.
+take the slower grade unless its pixel clock needs the faster one, or its
+power budget or its MTBF target needs release 2.1, which draws a third
+less than release 1.1 and whose synchronizers meet 1e9 years at SS.
+Release 2.1 keeps 9.5 ps of hold at FF (release 1.1: 9.4 ps). Scan
+patterns, like every view, belong to one release.
 
-Each grade drops into the other's place. Their abstracts have the same
+Each release drops into the others' place. Their abstracts have the same
 outline, OVERLAP rectangles, pin names, layers, positions and order, and
 the same M9 supply straps (pitch 21.6 um, VDD at 18.36 um and VSS at
-7.56 um from the left edge), which ``make check-dropin`` holds the 1.2 GHz
-abstract to. The floorplan, instance orientations (R0 and MY) and the
+7.56 um from the left edge), which ``make check-dropin`` holds release
+2.0's abstract to, against release 1.1's, and release 2.1's against
+release 2.0's. The floorplan, instance orientations (R0 and MY) and the
 chip's grid below are therefore the same for both. What differs is inside
 the abstract's obstructions and in the views: the Liberty models, netlists,
 SPEF and GDS of each grade go together, and the function-mode SDC of the
@@ -883,7 +893,9 @@ first stage of their reset synchronizers.
 Power
 ~~~~~
 
-One copy draws 71.2 mW on the sustained workload, the reference frame of
+Release 1.0's figures follow; those of the later releases are under Speed
+grades and in the release notes. One copy draws 71.2 mW on the sustained
+workload, the reference frame of
 the testbench (50.9 us, with ``clk`` at 888 ps and ``pclk`` at 5 ns), in
 function mode at TT, the sign-off corner for power. The figure comes
 from the sign-off power run on the layout of run 019, with the final
