@@ -202,7 +202,7 @@ P1    Pixel n reads word 0x15 of periphery bank   serious   A skipped word comes
       garbage.
 P2    A gate in front of each SRAM clock pin      serious   The gate takes the place and drive of 2.0's      SRAM clock arrival at SS, TT and FF beside
       moves the SRAM clock later by its delay,              SRAM clock buffer (``ICGx4`` LVT at the pin      2.0's (``scripts/sram_clock_arrival.py``,
-      so the SRAM inputs need more hold delay               edge) and is balanced as a sink of the           runs 035 and 036); hold-buffer count
+      so the SRAM inputs need more hold delay               edge) and is balanced as a sink of the           runs 035 and 037); hold-buffer count
       (50 ps at every corner) and the read path             register tree. Measures on hold buffers and      (``make lp-hold-report``)
       loses as much at SS. Hold buffers and all             leakage leave the plan.
       cell leakage drew under 0.4 mW in release
@@ -261,4 +261,4 @@ The rest was checked without a fault:
 - Gate enable timing. The enable is the SRAM's chip enable, which
   ``advance`` reaches, and the gate's clock pin is balanced with the flops.
   The held-word compare comes from registers, and only ``advance`` is
-  ANDed in last. The worst setup path at SS is not an enable (run 036).
+  ANDed in last. The worst setup path at SS is not an enable (run 037).

@@ -35,3 +35,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 034,034-lp-baseline.rst,power baseline of release 2.0 (run 031's sign-off),,,,,,
 035,035-lp-first-layout.rst,GDS and trial sign-off of release 2.1 (failed only the missing record),19.6,0.0,9.2,4,0,14656
 036,036-lp-three-flop-synchronizers.rst,bench and crossing checks of the three-flop synchronizers (two attempts failed),,,,,,
+037,037-lp-record.rst,GDS and sign-off of release 2.1 (--record then plainly; make signoff-lp),21.2,0.0,9.5,,0,14700
