@@ -494,3 +494,73 @@ seed 1 it took 5 minutes 16 seconds, nearly all in the eight builds::
 With the blender edit made a no-op, both of its runs were reported as
 ``SURVIVED``, and a run pointed at a target that does not exist as ``DID
 NOT RUN``. The script exited 1 in both cases.
+
+Release 2.1
+-----------
+
+The sign-off's check on release 2.1 (runs 035 and 037) draws from the
+changed RTL, so its survivors differ from 2.0's. Run 037 caught 26 of 30
+and 17 of 20 in control logic. The survivors:
+
+=====  =======  =========================================================  ==========================================
+no.    draw     mutant                                                     caught by
+=====  =======  =========================================================  ==========================================
+8      all      bank queue 1's ``entry_valid[0]`` stuck at 0 in the full   ``bank_read_queue_full`` (``queue_full``)
+                flag
+24     all      ``u_periph_fetch.hit[101]`` stuck at 0 in ``compare_ref``  ``tile_fetch_compare_use`` (``compare_37``)
+28     all      the touch term stuck at 1                                  ``tile_fetch_no_lookup`` (``touch_49``)
+30     all      inset slot 35's ``entry_seq[5]`` inverted                  ``tile_fetch_last_reference``
+                                                                           (``sequence_35``)
+102    control  ``pix_eol`` set to 1 in reset                              ``pix_out`` (``eol_reset``)
+107    control  the touch term inverted                                    ``tile_fetch_no_lookup`` (``touch_23``)
+110    control  ``|free`` stuck at 1 in ``pick_take``, a pick with no      three tile fetch runs (``pick_free``)
+                free slot
+=====  =======  =========================================================  ==========================================
+
+Mutant 8 survived the first bank reader bench too, whose random run never
+filled a queue; the directed case ``queue_full`` reads one bank in every
+other cycle while its fills arrive one a cycle, and the bench's push into a
+full queue stops it. Mutant 102 changes ``pix_eol`` only while
+``pix_valid`` is low, which the interface leaves free; the output stage's
+unit bench allows no flag without ``pix_valid`` in the first cycle after a
+reset and so catches it. Mutant 110 lets a pool entry claim slot 0 while
+every slot is busy; the tile fetch bench's slot model catches it in three
+runs. ``tile_fetch_frames`` does not catch it, so that run is not listed
+for it.
+
+``make lp-unit-mutants`` runs release 2.0's six hand edits, the three
+above and five hand-made mutants of the bank reader's held word and SRAM
+gate (``held_write``, ``held_reset``, ``held_pair``, ``skip_output``,
+``gate_open``), each against the runs that must catch it::
+
+    clean         tile_fetch_compare_use     passes              3.5 s
+    clean         tile_fetch_no_lookup       passes              3.0 s
+    clean         tile_fetch_last_reference  passes              3.1 s
+    clean         tile_fetch_frames          passes              5.7 s
+    clean         mesh_blend                 passes              0.2 s
+    clean         mesh_blend_hold            passes              0.1 s
+    clean         bank_read                  passes              0.3 s
+    clean         bank_read_held_word_fill   passes              0.0 s
+    clean         bank_read_neighbour_fill   passes              0.0 s
+    clean         bank_read_reset_first      passes              0.0 s
+    clean         bank_read_queue_full       passes              0.0 s
+    clean         pix_out                    passes              0.2 s
+    compare_37    tile_fetch_compare_use     caught              4.0 s  footprint errors: 1, slot model errors: 1, tag array errors: 1
+    touch_49      tile_fetch_no_lookup       caught              4.9 s  footprint errors: 4, slot model errors: 1, tag array errors: 1
+    touch_23      tile_fetch_no_lookup       caught              4.4 s  footprint errors: 4, slot model errors: 1, tag array errors: 1
+    pick_free     tile_fetch_compare_use     caught              4.7 s  fill model errors: 18, footprint errors: 809, slot model errors: 220, tag array errors: 101
+    pick_free     tile_fetch_no_lookup       caught              4.4 s  footprint errors: 214, slot model errors: 55, tag array errors: 57
+    pick_free     tile_fetch_last_reference  caught              4.9 s  footprint errors: 420, slot model errors: 63, tag array errors: 63
+    sequence_35   tile_fetch_last_reference  caught              4.8 s  footprint errors: 16, slot model errors: 4, tag array errors: 4
+    eol_reset     pix_out                    caught              0.2 s
+    operation_s3  mesh_blend                 caught              0.6 s  FAIL mesh_blend: 259 errors
+    operation_s3  mesh_blend_hold            caught              0.6 s  FAIL mesh_blend: 356 errors
+    valid_s2      mesh_blend_hold            caught              0.1 s  FAIL mesh_blend: 80 errors
+    queue_full    bank_read_queue_full       caught              0.0 s
+    held_write    bank_read_held_word_fill   caught              0.0 s  coverage errors: 1, footprint errors: 64, read errors: 64
+    held_reset    bank_read_reset_first      caught              0.0 s  footprint errors: 24, read errors: 84
+    held_pair     bank_read_neighbour_fill   caught              0.0 s  footprint errors: 16, read errors: 30
+    skip_output   bank_read_neighbour_fill   caught              0.0 s  footprint errors: 48
+    gate_open     bank_read_held_word_fill   caught              0.0 s  sram clock errors: 3813
+    all mutants caught, clean runs pass
+
