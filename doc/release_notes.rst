@@ -1,6 +1,172 @@
 Inishmore-WRP release notes
 ===========================
 
+Release 2.1
+-----------
+
+Release 2.1 is the 1.2 GHz grade at lower power, level ``wrp_1200_lp``:
+release 2.0's function and timing, bit-exact with release 1.1's model, at
+47.7 mW on the sign-off workload at TT against release 2.0's 73.7 mW. It
+is a drop-in for release 2.0: the outline, pins, pin order and M9 straps
+of its abstract equal release 2.0's (``make check-dropin``), and every
+register, response, port, timing budget and test mode is as before, with
+two exceptions at the clock-domain crossings. The ``clk`` synchronizers
+have three flops, so an APB access takes one ``clk`` cycle longer and the
+core reset ends one ``clk`` cycle later (it still asserts two cycles after
+``rst_n`` falls). Release 2.1 is the release of the 1.2 GHz grade to
+choose. Release 2.0 stays buildable and signed off.
+
+It was built from commit ``e5b0543`` by ``make signoff`` in a fresh
+clone with an empty build folder (run 038, ``runs/038-release-2.1.rst``),
+which rebuilt and signed off releases 1.0, 1.1 and 2.0 as before and then
+built release 2.1 from synthesis to GDS and signed it off with the release
+bars: ``SIGNOFF PASS`` with 28 checks, the figures record compared, every
+own check passing, the views built and held to the layout, and the
+abstract held to release 2.0's. Nothing is listed in ``signoff/pending``.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+Of release 2.0's 73.7 mW, 56.3 mW was the nine SRAMs (run 034): 29.0 mW
+from their clock pins, whose view charges 1.345 pJ on every clock edge
+whatever ``ce_in`` does, and 26.0 mW of stated power, which is added to
+each macro whatever it does. The periphery banks were accessed in 51.6% of
+cycles on the workload, the inset banks in 4.8% and the vertex SRAM in
+7.6%, and 90% of the periphery reads and 80% of the inset reads fetched
+the word that the bank had just read. The changes are
+``grade1200lp/rtl.patch`` on release 2.0's RTL and
+``grade1200lp/flow.patch`` on its flow:
+
+=======================  ===================================================  ==============================
+change                   what it does                                         saving on the workload
+=======================  ===================================================  ==============================
+SRAM clock gates         a clock gate in each SRAM wrapper, open only in a    21.5 mW of SRAM clock-pin
+                         cycle that reads or writes the SRAM, ``scan_en`` on  power
+                         its test enable; placed and sized where 2.0's SRAM
+                         clock buffer stood, so the SRAMs are clocked as
+                         before
+skipped bank reads       a bank read is skipped when the bank's last read     4.5 mW more, with the gates
+                         was of the same word, with no write to that word
+                         and no reset since; the word comes from the bank
+                         reader's capture registers
+three-flop               the APB request and ``rst_n`` synchronizers on       none; MTBF at SS from 0.28
+synchronizers            ``clk``                                              years to 1.1e13 years
+=======================  ===================================================  ==============================
+
+No change alters a pixel. Fills may finish earlier, since a skipped read
+frees the bank for the write queue, so the 16,384-pixel window takes
+22,957 cycles against 23,433. The unit bench ``bank_read_tb``
+(``grade1200lp/tests.patch``) drives the bank reader against its own model
+of the banks, queues and held words, with fills into and beside the held
+word, stalls, frame starts, resets and a full queue, and
+``make lp-unit-mutants`` shows each of its seven hand-made and
+sign-off-drawn mutants caught. The locked bench of release 1.1 passes
+unchanged. Synchronizer tau and T0 were measured at transistor level for
+this release (run 033), which showed the two-flop synchronizers of
+releases 1.1 and 2.0 under 1e9 years at SS.
+
+Power before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's own power check, the reference workload, TT
+(``make power-breakdown``, runs 034 and 037):
+
+====================  =============  =============
+part                  2.0 (run 031)  2.1 (run 037)
+====================  =============  =============
+SRAM clock pins       29.029         3.030
+SRAM other pins       0.091          0.050
+SRAM leakage          1.160          1.160
+SRAM stated power     26.000         26.000
+SRAM clock buffers    0.271          0.009
+and gates
+clock tree            4.962          5.496
+registers             6.847          6.728
+logic                 2.643          2.631
+timing repair cells   2.190          2.029
+hold buffers          0.309          0.371
+port buffers, spares  0.223          0.237
+total                 73.724         47.740
+====================  =============  =============
+
+The SRAMs' clock pins now draw what their accesses need: the periphery
+banks are clocked in about 20% of cycles and the inset banks in about 2%.
+The clock tree grew by 0.5 mW, since the tree builder built a stronger tree
+on this netlist and the buffer behind each SRAM gate now counts with the
+tree; it stays within release 2.0's skew and insertion delay.
+
+On the second workload, the back-to-back case whose pixels are all in the
+inset (the reference workload has 11.1% in the inset), release 2.0 draws
+71.42 mW and release 2.1 44.29 mW (``make lp-power-inset``, run 035).
+
+The gates' saving rests on the SRAM view: a compiled SRAM's view would
+charge an idle clock edge far less, and gating its clock would save less.
+The skipped reads remove real reads (0.32 of 0.36 reads a clock on each
+periphery bank), which saves power with any view, though with this view it
+shows only once the gate closes. The 26.0 mW of stated SRAM power is
+unchanged, since it is added whatever the SRAMs do.
+
+Timing
+~~~~~~
+
+==========================  =================================  =================================
+worst slack, function mode  release 2.0 (run 031)              release 2.1 (run 037)
+==========================  =================================  =================================
+setup SS                    +24.5 ps                           +21.2 ps
+setup TT                    +182.9 ps                          +169.0 ps
+setup FF                    +228.4 ps                          +220.3 ps
+hold SS                     +25.6 ps                           +26.4 ps
+hold TT                     +12.2 ps                           +14.8 ps
+hold FF                     +8.0 ps                            +9.5 ps
+==========================  =================================  =================================
+
+Shift mode keeps over 6.6 ns of setup slack at every corner. The SLVT
+share is 8.8% (2.0: 10.3%), the hold buffers 3,647 (2.0: 3,624, of which
+2,452 and 2,450 at SRAM inputs), and placed cells fill 55.23% of the L
+core. Static IR drop is 1.55% (2.0: 2.35%).
+
+The SRAM gates take the place of release 2.0's SRAM clock buffers and add
+no stage. Pin by pin the SRAM clocks moved by -9.4 to +12.6 ps at SS with
+the tree builder's balance of this netlist, the latest 7.4 ps later than
+release 2.0's latest, while the hold buffers at SRAM inputs stayed at
+2,452 against 2,450 (run 037). The worst
+paths of both releases are in runs 032 and 037.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The views are those of release 2.0 in kind, built into
+``build/grade1200lp/handoff`` by ``make signoff`` (or ``make lp-handoff``)
+and held to the layout by ``make check-handoff``. SHA-256 of the views of
+run 038, from their ``MANIFEST``::
+
+    file                    bytes  sha256
+    wrp.gds             120916422  253412b0ddb0849a4da58096858905562696ffdb66132031e80f5102def6a0b7
+    wrp.lef                 51241  b573777468a91011b9c3582754d20db2db62fcccc4d6e3c9d13a257e5ec1e58b
+    wrp_func_ss.lib        835336  835e37097ff64bf54c47052d22410de5d3e6e5c43bfcfef20da04a4f4ff0132d
+    wrp_func_tt.lib        836361  574c59875a68de3affbdb5e76c8ca3b5dbf8081c8c9cc2ec1acea9ed6a1ae42b
+    wrp_func_ff.lib        840505  42d433400ef2b28a13cb0741cda99e84b33a1c193e888010b136b10e7a4e317c
+    wrp_shift_ss.lib       840325  b0dbcc589d9316b344597fe43e85ccb23e860c9c0d148a988506222a350c67b3
+    wrp_shift_tt.lib       841301  97fa26e3b23d591afb0858b9a1a673b40b2991f44e4262fec22b8b91f9f96f83
+    wrp_shift_ff.lib       845389  be55b50a323949e526379a1613061bf794762d67b7490121f5848a9732623834
+    wrp.v                16206288  8c33368adf3ed01e00936ee972a75f5caf875b01a3b4731fcd20d154ac5719e6
+    wrp_pg.v             18635445  c5dd016eca0cf7b2076591e207c015141bdc6dddb39b5954775b664bc88f9e7f
+    wrp.spef             99697774  85a8bbcc73a227cef4a209f5209b2134aeb30c5b19245703d42e1cacf697e82d
+    wrp_func.sdc             4547  972bc32ab27b09e0cc9ef4a950cec7442d1d22b63e3883f47ede219f8a54a7c5
+    wrp_shift.sdc            3707  8a4cd2ae385c0c477afbf456a2034716e47da205bfd0e0f877e6cb03337bf262
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- Power and IR drop are estimates, because the SRAMs have only a typical
+  view, and most of the saving rests on that view's charge for an idle
+  clock edge.
+- The MTBF rests on tau and T0 measured on the cell's extracted netlist
+  with its resistors shorted, at one load and slew, on the switching side
+  of the window only (run 033).
+- The hold repair put its buffers much as in release 2.0, but why run 035's
+  layout needed 390 more at SRAM pins was not traced.
+
 Release 2.0
 -----------
 
@@ -118,13 +284,14 @@ What was not checked
 ~~~~~~~~~~~~~~~~~~~~
 
 - Power and IR drop are estimates, as for release 1.1.
-- The synchronizers' MTBF rests on an assumed tau and T0 (integration
-  notes, Clock-domain crossings).
+- The synchronizers' MTBF rested on an assumed tau and T0. Measured
+  since (run 033), they give one block 0.28 years at SS, which release
+  2.1 fixes (integration notes, Clock-domain crossings).
 - Of the six mutant survivors, two were caught by the top-level bench in
   release 1.1 (inset slot 35's sequence bit and the mesh blender's stage-3
   operation load) and are now caught by unit runs only
-  (``make grade-unit-mutants``, ``runs/mutants.rst``). Why the bench's runs
-  that caught them no longer do at 833.3 ps was not traced.
+  (``make grade-unit-mutants``). At 833.3 ps the bench's own stimulus
+  differs, so neither reaches a compared output (``runs/mutants.rst``).
 - The scan patterns of each grade must come from its own netlist, since
   its chains differ in length and order.
 - Release 1.0's frozen flow keeps the two scan ordering faults that the

@@ -36,3 +36,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 035,035-lp-first-layout.rst,GDS and trial sign-off of release 2.1 (failed only the missing record),19.6,0.0,9.2,4,0,14656
 036,036-lp-three-flop-synchronizers.rst,bench and crossing checks of the three-flop synchronizers (two attempts failed),,,,,,
 037,037-lp-record.rst,GDS and sign-off of release 2.1 (--record then plainly; make signoff-lp),21.2,0.0,9.5,,0,14700
+038,038-release-2.1.rst,GDS and the four sign-offs (make signoff; 1.1 2.0 2.1 --release),21.2,0.0,9.5,,0,14700
