@@ -81,10 +81,13 @@ $(STAGES)/3_place.def: $(STAGES)/3_place.odb
 	STAGE_DB=$< DEF_OUT=$@ $(ORFS) run RUN_SCRIPT=$(abspath $(LAYOUT_FLOW))/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_place_def
 
 # floorplan and scan targets, on the design after detailed placement
+# Each level holds its placed design to its own utilization target, in % of
+# the L core: 54 for releases 1.0 to 2.1, whose outline was sized for it.
 CHECK_DEF ?= $(STAGES)/3_place.def
+UTILIZATION_TARGET ?= 54
 check-floorplan: $(CHECK_DEF)
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --config $(LAYOUT_FLOW)/config.mk \
-	  --lef $(addprefix $(PLATFORM_LEF)/,$(CELL_LEFS) $(SRAM_LEFS))
+	  --utilization $(UTILIZATION_TARGET) --lef $(addprefix $(PLATFORM_LEF)/,$(CELL_LEFS) $(SRAM_LEFS))
 
 # The floorplan check must fail on a placed DEF with one cell moved into the notch.
 check-floorplan-fails: $(STAGES)/3_place.def
@@ -202,4 +205,4 @@ check-fails:
 
 include flow/handoff.mk
 include eco/eco.mk
-include grade1200/grade.mk grade1200/dropin.mk grade1200lp/lp.mk
+include grade1200/grade.mk grade1200/dropin.mk grade1200lp/lp.mk compact/compact.mk

@@ -12,7 +12,6 @@ import re
 import sys
 from collections import defaultdict
 
-UTILIZATION = 54.0
 UTILIZATION_TOLERANCE = 1.5
 CLOCK_CHAINS = {"clk": 8, "pclk": 1}
 PIXEL_PIN_REACH = 30.0
@@ -157,6 +156,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--utilization", type=float, required=True,
+                        help="the level's utilization target, in %% of the L core")
     options = parser.parse_args()
 
     masters = read_lef(options.lef)
@@ -211,9 +212,9 @@ def main():
             width, height = size(component)
             used += width * height
     utilization = 100.0 * used / core_area
-    check("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    check("utilization", abs(utilization - options.utilization) <= UTILIZATION_TOLERANCE,
           f"{utilization:.2f}% of the L core ({core_area / dbu / dbu:.0f} um2), "
-          f"target {UTILIZATION} +- {UTILIZATION_TOLERANCE}")
+          f"target {options.utilization:g} +- {UTILIZATION_TOLERANCE}")
 
     # the notch: no cell, pin or strap
     def in_notch(x1, y1, x2, y2):
@@ -239,18 +240,20 @@ def main():
             continue
         x1, y1, x2, y2 = pin["box"]
         if name.startswith("axi_"):
-            on_side = y1 == ys[0]
+            on_side = y1 == ys[0] and x2 <= notch_x - margin
         elif name.startswith("pix_"):
             on_edge = (x2 == notch_x and y1 >= notch_y) or (y2 == notch_y and x1 >= notch_x)
             on_side = on_edge and max(x1 - notch_x, y1 - notch_y) <= reach
         elif LEFT_PORTS.match(name):
-            on_side = x1 == xs[0]
+            on_side = x1 == xs[0] and y2 <= notch_y - margin
         else:
             on_side = False
         if not on_side or pin["layer"] not in SIGNAL_LAYERS:
             misplaced.append(f"{name} on {pin['layer']} at ({x1 / dbu:.2f}, {y1 / dbu:.2f})")
     signals = sum(1 for pin in layout["pins"].values() if not pin["supply"])
-    check("pins", not misplaced, f"{signals} signal pins, {len(misplaced)} off their side {misplaced[:5]}")
+    check("pins", not misplaced, f"{signals} signal pins, {len(misplaced)} off their side or span (AXI on the "
+          f"bottom edge and the rest on the left edge of the lower-left quadrant, pixel pins on the notch edges "
+          f"within {PIXEL_PIN_REACH:g} um of the inner corner) {misplaced[:5]}")
 
     # macros: each layer's banks in two facing pairs, in their leg
     macros = {name: component for name, component in layout["components"].items()

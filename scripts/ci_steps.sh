@@ -31,18 +31,20 @@ step() {
   fi
 }
 
-# patched sources of releases 1.1, 2.0 and 2.1
+# patched sources of releases 1.1, 2.0, 2.1 and 3.0
 step eco-source make eco-src
 step grade-source make grade-src
 step lp-source make lp-src
+step compact-source make compact-src
 
 # Function: lock, design, bench, coverage and mutants of releases 1.0, 1.1
-# and 2.1, and the models' own tests, in two groups. Release 2.0 runs the
-# same bench as 2.1, so it keeps only its lock and design checks here.
+# and 2.1, and the models' own tests, in two groups. Releases 2.0 and 3.0 run
+# the same bench as 2.1, so they keep only their lock and design checks here.
 function_group_first() {
   step signoff-function signoff run signoff/wrp.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
   step model python3 -m pytest -q tests/model
   step signoff-grade-lock signoff run signoff/wrp_1200.toml --only lock,design --out build/signoff-grade-ci
+  step signoff-compact-lock signoff run signoff/wrp_1200_compact.toml --only lock,design --out build/signoff-compact-ci
   step lp-units make -j2 lp-units
 }
 
@@ -57,6 +59,9 @@ function_group_second() {
 # Layout: synthesis and the flow through placement of each level, with the
 # floorplan check, own checks, equivalence and early sign-off. Release 2.0
 # keeps its flow and early sign-off; 2.1 runs the same flow with every check.
+# Release 3.0 runs its flow, its floorplan check with its own target (which
+# must fail on 3.0's placement held to 54% and on 2.1's held to 66%), and
+# early sign-off.
 layout_group() {
   step flow make ci-flow
   step place make place
@@ -73,6 +78,11 @@ layout_group() {
   step lp-floorplan make lp-check-floorplan
   step lp-equivalence make lp-equiv-placed
   step lp-early make lp-early
+  step compact-flow make compact-ci-flow
+  step compact-place make compact-place
+  step compact-floorplan make compact-check-floorplan
+  step compact-floorplan-targets make compact-check-floorplan-targets
+  step compact-early make compact-early
 }
 
 # The layout group stays in one order, since the later levels take their
