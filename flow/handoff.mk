@@ -37,10 +37,12 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES) scripts/handoff_manifest.py flow/hando
 	rm -f $(HANDOFF_DIR)/asap7_tech_overlap.lef
 	python3 scripts/handoff_manifest.py --out $@ $(HANDOFF_FILES)
 
-# layout and parasitics as the flow wrote them
+# Layout and parasitics as the flow wrote them. A level may write its GDS
+# view through a script of its own instead of the copy.
+HANDOFF_GDS_WRITE ?= cp $< $@
 $(HANDOFF_DIR)/wrp.gds: $(HANDOFF_STAGES)/6_final.gds $(HANDOFF_DB)
 	mkdir -p $(@D)
-	cp $< $@
+	$(HANDOFF_GDS_WRITE)
 
 $(HANDOFF_DIR)/wrp.spef: $(HANDOFF_STAGES)/6_final.spef $(HANDOFF_DB)
 	mkdir -p $(@D)
