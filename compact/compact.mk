@@ -104,4 +104,32 @@ compact-handoff:
 	$(MAKE) --no-print-directory check-gds-checksum check-gds-checksum-fails || status=1; \
 	exit $$status
 
+# Reports for the run records: hold at the SRAM inputs against the SRAM clock
+# arrival, the clock tree's cells beside release 2.0's and 2.1's, and each
+# synchronizer's first-stage load, t_r and MTBF at SS and TT (failing when a
+# first stage drives anything but its own second stage).
+SRAM_HOLD_FROM ?= $(COMPACT_SIGNOFF)
+SRAM_HOLD_DIR ?= $(COMPACT_DIR)/sram-hold
+COMPACT_SYNC_FROM ?= $(COMPACT_SIGNOFF)
+COMPACT_SYNC_DIR ?= $(COMPACT_DIR)/sync-report
+COMPACT_SYNC_ARGS = --config signoff/wrp_1200_compact.toml --three-flop $(LP_SYNC_THREE_FLOP) --first-stage-loads
+
+.PHONY: sram-hold compact-tree-count compact-sync-report
+sram-hold:
+	mkdir -p $(SRAM_HOLD_DIR)
+	scripts/sram_hold.py $(SRAM_HOLD_FROM) --work $(SRAM_HOLD_DIR)/work > $(SRAM_HOLD_DIR)/sram_hold.rst
+	cat $(SRAM_HOLD_DIR)/sram_hold.rst
+
+compact-tree-count:
+	scripts/clock_tree_count.py 2.0=$(GRADE_STAGES)/6_final.v 2.1=$(LP_STAGES)/6_final.v 3.0=$(COMPACT_STAGES)/6_final.v
+
+compact-sync-report:
+	test -f $(COMPACT_SYNC_FROM)/report.json || { echo "$(COMPACT_SYNC_FROM) has no report.json"; exit 1; }
+	mkdir -p $(COMPACT_SYNC_DIR)
+	scripts/sync_resolution.py $(COMPACT_SYNC_FROM) --work $(COMPACT_SYNC_DIR)/SS --corners SS --tau $(SYNC_TAU_SS) \
+	  --t0 $(SYNC_T0_SS) $(COMPACT_SYNC_ARGS) > $(COMPACT_SYNC_DIR)/sync-report-SS.rst
+	scripts/sync_resolution.py $(COMPACT_SYNC_FROM) --work $(COMPACT_SYNC_DIR)/TT --corners TT --tau $(SYNC_TAU_TT) \
+	  --t0 $(SYNC_T0_TT) $(COMPACT_SYNC_ARGS) > $(COMPACT_SYNC_DIR)/sync-report-TT.rst
+	cat $(COMPACT_SYNC_DIR)/sync-report-SS.rst $(COMPACT_SYNC_DIR)/sync-report-TT.rst
+
 include compact/handoff.mk

@@ -620,3 +620,39 @@ utilization of the L core  54.5% after placement (53.6% before
                            placement, taps counted)
 =========================  ===========================================
 
+
+Compact outline (release 3.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 (level ``wrp_1200_compact``) is release 2.1's function on the
+outline of the next chip, which gives each instance a bounding box of at
+most 56,000 um2 around the same L. The largest box on the 2.16 um step
+under that figure has a core side of 231.12 um (107 steps):
+
+=========================  ===========================================
+figure                     value
+=========================  ===========================================
+bounding box (die)         235.44 um by 235.44 um, 55,432.0 um2
+notch (upper right)        117.72 um by 117.72 um
+core, L                    39,558.5 um2 (231.12 um square less
+                           117.72 um square)
+each leg                   113.4 um wide (124.2 um in releases 1.0 to
+                           2.1)
+utilization target         66% +- 1.5 of the L core
+=========================  ===========================================
+
+The 66% target is the derivative's own and is set by the next chip's
+outline, not by the floorplan script. Release 2.1's cells with their scan
+flops, the taps and the macros take about 26,150 um2, which fills 66.1% of
+this L. Holding 54% would leave room for 21,360 um2, so about 4,790 um2,
+a third of the standard-cell area, would have to go, and that cannot be
+done without removing function. Each level's floorplan check takes its
+own target, so releases 1.0 to 2.1 stay held to 54%.
+
+The pins keep release 2.1's names, layers, sides and order on each edge.
+Their positions along the bottom and left edges of the lower-left quadrant
+are release 2.1's scaled to the shorter span (113.4 um instead of
+124.2 um) and moved to the nearest free track at least two tracks from
+their neighbours. The pixel pins keep their place relative to the inner
+corner. The power grid keeps its straps and pitches, with each supply
+net's M9 straps at 21.6 um from the same first strap centre as before.

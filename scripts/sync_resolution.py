@@ -4,11 +4,15 @@
   scripts/sync_resolution.py build/signoff-eco build/grade1200/signoff-full --work build/sync-report
   scripts/sync_resolution.py build/grade1200lp/signoff-full --work build/grade1200lp/sync-report \\
     --config signoff/wrp_1200_lp.toml --three-flop u_core_reset u_apb.u_request_sync
+  scripts/sync_resolution.py build/grade1200lp/signoff-full --work build/grade1200lp/sync-loads --corners SS \
+    --config signoff/wrp_1200_lp.toml --three-flop u_core_reset u_apb.u_request_sync --first-stage-loads
 
 Each sign-off folder is timed at each corner in a session of its own, one
 after the other, from the sign-off's Liberty files, layout, parasitics and
 constraints. The MTBF rests on the assumed tau and T0 given as options,
-since the kit's Liberty carries no metastability data.
+since the kit's Liberty carries no metastability data. With
+--first-stage-loads the loads of each first stage follow, and the script
+exits 1 when one drives anything but its own second stage.
 """
 
 import argparse
@@ -66,6 +70,7 @@ def read(table):
     syncs = {}
     thirds = {}
     without = {}
+    first_loads = {}
     for row in rows:
         if row[0] == "clock":
             clocks[row[1]] = float(row[2])
@@ -82,13 +87,22 @@ def read(table):
                                  setup=setup, required=required, slack=slack)
         elif row[0] == "without":
             without[(row[1], row[2])] = float(row[3])
+        elif row[0] == "first_stage":
+            first, second, found, output, net = row[1:6]
+            pin_cap, wire_cap, total_cap, clock, arrival = map(float, row[6:11])
+            first_loads[first] = dict(second=second, found=found, output=output, net=net, pin_cap=pin_cap,
+                                      wire_cap=wire_cap, total_cap=total_cap, clock_to_output=arrival - clock,
+                                      loads=[])
+        elif row[0] == "first_load":
+            first_loads[row[1]]["loads"].append(dict(pin=row[2], master=row[3],
+                                                     via=row[4].split(",") if len(row) > 4 and row[4] else []))
     for first, sync in syncs.items():
         if not derive(sync, first, clocks[sync["capture"]], without):
             return None
     for first, third in thirds.items():
         if first not in syncs or not derive(third, third["launcher"], clocks[syncs[first]["capture"]], without):
             return None
-    return {"clocks": clocks, "syncs": syncs, "thirds": thirds}
+    return {"clocks": clocks, "syncs": syncs, "thirds": thirds, "first_loads": first_loads}
 
 
 # splits the slack of one stage-to-stage path, launched by the register
@@ -125,6 +139,67 @@ def stage_paths(data, three_flop):
     if missing:
         problems.append(f"no synchronizer {', '.join(sorted(missing))} found")
     return paths, problems
+
+
+# A first stage may drive its own second stage's D, through buffers,
+# inverters or the second stage's reset logic, and its SI as the scan path,
+# through buffers and inverters only. Every other load fails.
+def first_stage_problems(first, stage):
+    second = stage["second"]
+    if second == "-":
+        return [f"no second stage {name(first)}.stage2 found"]
+    problems = []
+    if stage["found"] not in ("-", second):
+        problems.append(f"the timing search takes {stage['found']} as its second stage")
+    data_pin = f"{second}/D"
+    for load in stage["loads"]:
+        logic = any(step.endswith(":logic") for step in load["via"])
+        if load["pin"] == data_pin or (load["pin"] == f"{second}/SI" and not logic):
+            continue
+        through = f" through {len(load['via'])} cells" if load["via"] else ""
+        problems.append(f"drives {load['pin']} ({load['master']}){through}")
+    if not any(load["pin"] == data_pin for load in stage["loads"]):
+        problems.append(f"does not reach {data_pin}")
+    return problems
+
+
+def first_stage_report(signoffs, corners, found):
+    print("\nLoads of the first stages: each pin that the first stage's output reaches through buffers and")
+    print("inverters (and through the second stage's reset logic), the capacitance of its output net in fF")
+    print("and its clock to output in ps. A first stage may drive only its second stage's D and, as the scan")
+    print("path, that stage's SI.")
+    failed = {}
+    for signoff in signoffs:
+        for corner in corners:
+            stages = found[(signoff, corner)]["first_loads"]
+            rows = []
+            for first in sorted(stages):
+                stage = stages[first]
+                failed.setdefault((signoff, first), [])
+                for problem in first_stage_problems(first, stage):
+                    if problem not in failed[(signoff, first)]:
+                        failed[(signoff, first)].append(problem)
+                for index, load in enumerate(stage["loads"] or [dict(pin="none", master="", via=[])]):
+                    cells = ([name(first), stage["net"], f"{stage['pin_cap']:.2f}", f"{stage['wire_cap']:.2f}",
+                              f"{stage['total_cap']:.2f}", f"{stage['clock_to_output']:.1f}"] if index == 0
+                             else ["", "", "", "", "", ""])
+                    through = ", ".join(step.removesuffix(":logic") for step in load["via"]) or "-"
+                    rows.append(cells + [load["pin"], load["master"], through])
+            print(f"\n{signoff}, {corner}:\n")
+            if not rows:
+                print("no first stage found")
+                failed[(signoff, "")] = ["no first stage found"]
+                continue
+            print(table(["synchronizer", "output net", "pin cap", "wire cap", "net cap", "clock to output", "load",
+                         "cell", "through"], rows))
+    print()
+    for (signoff, first), problems in failed.items():
+        if problems:
+            print(f"FAIL first stage drives its second stage only: {name(first) or '-'} on {signoff}: "
+                  f"{'; '.join(problems)}")
+        else:
+            print(f"PASS first stage drives its second stage only: {name(first)} on {signoff}")
+    return any(failed.values())
 
 
 def declared_sources(config):
@@ -184,6 +259,9 @@ def main():
     parser.add_argument("--target", type=float, default=1e9, help="MTBF of one block, years")
     parser.add_argument("--three-flop", nargs="+", default=[], metavar="SYNCHRONIZER",
                         help="synchronizers with a third flop, which every layout must have")
+    parser.add_argument("--first-stage-loads", action="store_true",
+                        help="report the loads of every first stage, and exit 1 where one drives more than its "
+                             "second stage")
     args = parser.parse_args()
 
     found = {}
@@ -283,6 +361,10 @@ def main():
         print(f"\n{signoff}:\n")
         print(table(["synchronizer", "f_clk MHz", "f_data MHz", "t_r ps"] + [f"tau {t:g} ps" for t in args.tau]
                     + ["tau limit ps"], rows))
+    if args.first_stage_loads and first_stage_report(args.signoff, args.corners, found):
+        print("sync_resolution: a first stage drives more than its second stage, see the FAIL lines",
+              file=sys.stderr)
+        return 1
     return 0
 
 

@@ -215,6 +215,90 @@ dict for {first stage} $third_stages {
     -fields {slew cap input_pins} -digits 2 >> $report
 }
 
+# loads of the first stages
+# Every register named stage1 of a synchronizer is taken, as well as those
+# found above, so that a first stage that drops out of the search is still
+# seen. Its output net is followed through buffers and inverters, and
+# through the kit's combinational cells for at most a few levels, to the
+# pins of registers, latches, clock gates, macros and ports where it ends.
+# Capacitances in fF, arrivals in ps.
+set pass_through {^(BUF|HB|INV|CKINV|CKBUF)}
+set logic_depth 4
+
+proc fanout_ends {net first via depth} {
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "output"} {
+      row first_load $first [get_full_name $port] port [join $via ,]
+    }
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {![$pin is_load]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set cell_name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction==output"]
+    set buffer [regexp $::pass_through $master]
+    set logic [expr {!$buffer && [regexp {_ASAP7_} $master] && ![regexp {^(DFF|DHL|DLL|SDF|ICG)} $master]}]
+    if {[dict exists $::registers $cell_name] || ![llength $outputs] || !($buffer || $logic)
+        || (!$buffer && $depth >= $::logic_depth)} {
+      row first_load $first [get_full_name $pin] $master [join $via ,]
+      continue
+    }
+    set step [expr {$buffer ? "$cell_name" : "$cell_name:logic"}]
+    foreach output $outputs {
+      set next [get_nets -quiet -of_objects $output]
+      if {$next ne ""} {
+        fanout_ends $next $first [concat $via [list $step]] [expr {$buffer ? $depth : $depth + 1}]
+      }
+    }
+  }
+}
+
+set named_firsts [dict create]
+foreach cell [dict keys $registers] {
+  if {[regexp {^(.*)stage1(\[[0-9]+\])?(\$.*)?$} $cell -> prefix index] && [regexp {(^|\.)$} $prefix]} {
+    dict set named_firsts $cell "${prefix}stage2$index"
+  }
+}
+foreach first [dict keys $first_stages] {
+  if {![dict exists $named_firsts $first]} {
+    dict set named_firsts $first ""
+  }
+}
+set scene [sta::cmd_scene]
+dict for {first second_name} $named_firsts {
+  set second -
+  foreach cell [dict keys $registers] {
+    if {[regsub {\$.*$} $cell {}] eq $second_name} {
+      set second $cell
+    }
+  }
+  set found -
+  if {[dict exists $first_stages $first]} {
+    set found [get_full_name [get_cells -of_objects [get_pins [lindex [dict get $first_stages $first] 0]]]]
+  }
+  set clock_pin [dict get $registers $first]
+  set cell [get_cells -of_objects $clock_pin]
+  set outputs [get_pins -of_objects $cell -filter "direction==output"]
+  if {[llength $outputs] != 1} {
+    error "$first has [llength $outputs] outputs"
+  }
+  set output [lindex $outputs 0]
+  set net [get_nets -quiet -of_objects $output]
+  if {$net eq ""} {
+    error "the output of $first is not connected"
+  }
+  set arrival [expr {max([get_property $output arrival_max_rise], [get_property $output arrival_max_fall])}]
+  row first_stage $first $second $found [get_full_name $output] [get_full_name $net] \
+    [format %.3f [expr {[$net pin_capacitance $scene max] * 1e15}]] \
+    [format %.3f [expr {[$net wire_capacitance $scene max] * 1e15}]] \
+    [format %.3f [expr {[$net capacitance $scene max] * 1e15}]] \
+    [format %.2f [get_property $clock_pin arrival_max_rise]] [format %.2f $arrival]
+  fanout_ends $net $first {} 0
+}
+
 # The same paths without the setup uncertainty, and then also without the
 # derates. The first difference is the uncertainty itself.
 # Each row names the launching stage of its path.
