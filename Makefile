@@ -175,8 +175,9 @@ path-report:
 # checks. Release 1.1 then follows from it (eco/eco.mk): the ECO, its
 # sign-off with the release bars, its own checks and the hand-off views.
 # Release 2.0, the 1.2 GHz grade, follows (grade1200/grade.mk), since its
-# abstract is held to release 1.1's, and release 2.1 (grade1200lp/lp.mk)
-# comes last, held to release 2.0's.
+# abstract is held to release 1.1's, then release 2.1 (grade1200lp/lp.mk),
+# held to release 2.0's, and release 3.0 (compact/compact.mk) comes last,
+# its abstract held to release 2.1's by edge role.
 # Each sign-off run takes about 36 GB, so they run one after the other, and
 # nothing else large should run beside them.
 # SIGNOFF_ARGS=--record and ECO_SIGNOFF_ARGS=--record (a run without the
@@ -195,6 +196,7 @@ signoff: finish
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	$(MAKE) --no-print-directory signoff-lp || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	exit $$status
 
 # each own check on a bad input, expected to fail

@@ -27,6 +27,20 @@ wrp_1200,setup_slack_ns,0.024534
 wrp_1200,synth_cells,67446
 wrp_1200,timed_endpoints,91435
 wrp_1200,wire_length_um,619428
+wrp_1200_compact,bench_window_cycles,22957
+wrp_1200_compact,cell_area_um2,14546.9
+wrp_1200_compact,core_area_um2,53416.5
+wrp_1200_compact,die_area_um2,55432
+wrp_1200_compact,excepted_endpoints,2500
+wrp_1200_compact,exceptions,15
+wrp_1200_compact,hold_slack_ns,0.008742
+wrp_1200_compact,max_delays_ns,15.8333
+wrp_1200_compact,period_ns,0.8333
+wrp_1200_compact,power_mw,47.9517
+wrp_1200_compact,setup_slack_ns,0.019493
+wrp_1200_compact,synth_cells,68166
+wrp_1200_compact,timed_endpoints,91749
+wrp_1200_compact,wire_length_um,630372
 wrp_1200_lp,bench_window_cycles,22957
 wrp_1200_lp,cell_area_um2,14699.6
 wrp_1200_lp,core_area_um2,63867.4
