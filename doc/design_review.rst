@@ -262,3 +262,75 @@ The rest was checked without a fault:
   ``advance`` reaches, and the gate's clock pin is balanced with the flops.
   The held-word compare comes from registers, and only ``advance`` is
   ANDed in last. The worst setup path at SS is not an enable (run 037).
+
+Review of release 3.0
+---------------------
+
+Release 3.0 (level ``wrp_1200_compact``) puts release 2.1's netlist on the
+next chip's compact outline, a 235.44 um die. The plan was read against the
+budgets and limits by working the new outline through the floorplan, grid,
+pin and hand-off scripts of release 2.1, its floorplan check and the CI
+step list. C1 to C4 came from that reading and were fixed before the first
+layout. G1 to G4 came from the reading of release 2.1. K1 and K2 were found
+in the release's own runs.
+
+====  ==========================================  ========  ===============================================  ===============================================
+id    failing case                                severity  fix                                              covered by
+====  ==========================================  ========  ===============================================  ===============================================
+C1    The largest box under 56,000 um2 (core      serious   The level's own target is 66% +- 1.5, given in   ``make compact-check-floorplan`` passes at
+      side 231.12 um) holds 2.1's 26,151 um2 of             the specification as the derivative's, and       66.1%; ``make compact-check-floorplan-targets``
+      cells, taps and macros at 66.1% of the L.             each level's make rule passes its own target     shows it failing on 3.0's placement held to
+      The floorplan check holds 54% for every               to the check.                                    54% and on 2.1's held to 66%
+      level, so 3.0 fails it, and 66% would fail
+      releases 1.0 to 2.1.
+C2    A landing that lost the new core side       serious   3.0's floorplan check with its own target runs   the CI step list (``compact-floorplan``,
+      would place on 2.1's die and pass lock,               in CI's layout group.                            ``compact-floorplan-targets``)
+      design, placement and early sign-off,
+      which judges no goal.
+C3    The drop-in check compares SIZE, the        serious   ``scripts/check_abstract.py`` finds each edge    ``make check-abstract check-abstract-fails``:
+      obstructions and every pin shape exactly,             by its role on each abstract's own L and         two pins swapped, a pin moved to the bottom
+      so a correct 3.0 abstract fails on every              compares pin names, layers and order, each       edge and the M9 straps shifted, each made from
+      pin, and its bad copies look for 2.1's                supply net's M9 pitch and first strap centre,    3.0's abstract, fail
+      coordinates.                                          and the planned outline.
+C4    2.1's pins stand at fixed coordinates, so   serious   ``flow/scripts/pin_spread.tcl`` reads 2.1's      the abstract check (order on each edge) and
+      ``apb_paddr[0]`` would stay at y =                    order on each edge and spreads the pins over     the floorplan check, which now holds the AXI
+      126.06 um, above the new inner corner at              the new spans, each on the nearest free track    and left-edge pins to the lower-left
+      115.56 um.                                            at least two tracks from its neighbour.          quadrant
+G1    2.1's tree has 464 buffers above the        minor     None in the design. Two random flops taken off   run 040 and ``make compact-tree-count``
+      gates against 302 in 2.0, for 0.5 mW.                 the clock move the builder's count between 282
+                                                            and 456 on 2.0's placement and 261 and 484 on
+                                                            2.1's, so the difference is the builder's
+                                                            spread, not the SRAM gates or the new flops.
+G2    2,452 of 2.1's 3,647 hold buffers sit at    serious   The SRAM clock arrives up to 10 ps ahead of the  run 040 and ``make sram-hold``; the hold
+      SRAM inputs, in the channels where the                earliest flop (``compact/cts.patch``). The       buffers by kind of path (``make
+      compact rows have least room.                         input paths keep some 90 ps of setup at SS,      compact-hold-report``)
+                                                            and the tree's skew stays under its limit.
+G3    In 2.0 and 2.1 the ``rst_n``                serious   Each synchronizer's stages follow one another    ``make compact-sync-report``, which fails on
+      synchronizer's first stage drives the                 on their chain (``compact/scan.patch``), so a    2.0's and 2.1's layouts
+      scan input of a far flop in                           first stage drives only its second stage's D
+      ``u_inset_fetch`` (2.0: 4.6 fF, 115 ps                and SI.
+      clock to output at SS; 2.1: 2.35 fF,
+      103 ps), which costs resolution time.
+G4    The GDS carries its write time, so a        minor     3.0's GDS view is written with the fixed date    ``make check-gds-checksum
+      rebuilt GDS cannot be compared with the               2000-01-01 00:00:00 (``scripts/gds_time.py``),   check-gds-checksum-fails`` against
+      released one by checksum.                             and its SHA-256 is committed.                    ``compact/wrp.gds.sha256``
+K1    The function-mode constraints hold          serious   ``post_cts.tcl`` lifts the case analysis before  run 039: the sign-off's electrical check
+      ``scan_en`` at 0, and ``read_sdc`` in                 it reads the flow constraints, so the            fails before the fix (seven pins at up to
+      ``post_cts.tcl`` adds to them, so the                 inverter is repaired like any other net.         485 ps at SS) and passes after it
+      case analysis stays after the tree. The
+      shared inverter of ``scan_en`` that keeps
+      every SRAM idle in shift then has no
+      slew in the flow's timer and stays an
+      ``INVx2`` on a 135 um net.
+K2    The SRAM inputs' hold need is set by the    minor     The SRAM clock is moved (G2) rather than the     run 040
+      flow's own 10 ps margin: at sign-off,                 margin, which every other path keeps.
+      unbuffered, most inputs would meet hold
+      by 0 to 10 ps, so the flow buffered
+      nearly all of them.
+====  ==========================================  ========  ===============================================  ===============================================
+
+The rest was checked without a fault: the outline arithmetic (die 235.44 um,
+box 55,432.0 um2), the fit of four banks and two channels in each 113.4 um
+leg, the grid, whose M9 first strap centres (7.56 and 18.36 um) and 21.6 um
+pitch are unchanged since the core side shrinks by exactly one pitch, and
+the port budgets, which do not depend on the outline.
