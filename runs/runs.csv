@@ -37,6 +37,6 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 036,036-lp-three-flop-synchronizers.rst,bench and crossing checks of the three-flop synchronizers (two attempts failed),,,,,,
 037,037-lp-record.rst,GDS and sign-off of release 2.1 (--record then plainly; make signoff-lp),21.2,0.0,9.5,,0,14700
 038,038-release-2.1.rst,GDS and the four sign-offs (make signoff; 1.1 2.0 2.1 --release),21.2,0.0,9.5,,0,14700
-039,039-compact-floorplan.rst,GDS and trial slack and electrical sign-off of release 3.0 (electrical failed on the scan_en inverter net; fixed),16.1,0.0,8.3,0,0,14600
+039,039-compact-floorplan.rst,GDS and trial slack and electrical sign-off of release 3.0 (electrical failed on the scan_en inverter net; fixed),16.1,0.0,8.3,0,0,
 040,040-compact-hold-sync-tree.rst,trial layouts of the SRAM clock lead and the synchronizer scan order,19.5,0.0,8.7,,0,14547
 041,041-compact-record.rst,GDS and sign-off of release 3.0 (--record; make signoff-compact),19.5,0.0,8.7,,0,14547
