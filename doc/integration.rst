@@ -10,8 +10,9 @@ Speed grades
 ------------
 
 The block comes in two grades with the same function, registers, ports
-and test modes. The 1.2 GHz grade has two releases, of which 2.1 is the
-one to choose:
+and test modes. The 1.2 GHz grade has three releases: 2.1 on the outline
+of releases 1.0 to 2.1, and 3.0 on the compact outline of the next chip
+(Compact outline, below):
 
 ===========  =================  ==========  =======  ===================  ==========================
 grade        level              ``clk``     release  sustained rate       power, one copy (two)
@@ -19,11 +20,14 @@ grade        level              ``clk``     release  sustained rate       power,
 1.125 GHz    ``wrp``            888.8 ps    1.1      788 Mpixel/s         70.9 mW (141.8 mW)
 1.2 GHz      ``wrp_1200``       833.3 ps    2.0      839 Mpixel/s         73.7 mW (147.4 mW)
 1.2 GHz      ``wrp_1200_lp``    833.3 ps    2.1      856 Mpixel/s         47.7 mW (95.5 mW)
+1.2 GHz      ``wrp_1200_        833.3 ps    3.0      856 Mpixel/s         48.0 mW (95.9 mW)
+             compact``
 ===========  =================  ==========  =======  ===================  ==========================
 
 The sustained rate is that of the reference frame's 16,384-pixel window
-(23,405, 23,433 and 22,957 cycles). Power is the sign-off's estimate on
-the reference workload at TT (runs 023, 031 and 037), with the SRAMs'
+(23,405, 23,433, 22,957 and 22,957 cycles). Power is the sign-off's
+estimate on the reference workload at TT (runs 023, 031, 037 and 041),
+with the SRAMs'
 stated power included; the two instances, one per eye, run the same
 workload, so two copies draw twice that. Release 2.1 gates each SRAM's
 clock by its accesses and skips redundant bank reads, and its
@@ -51,6 +55,50 @@ the abstract's obstructions and in the views: the Liberty models, netlists,
 SPEF and GDS of each grade go together, and the function-mode SDC of the
 1.2 GHz grade carries its own period. A chip that changes grade takes the
 whole set of views of the new release and times the block again.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+Release 3.0 (level ``wrp_1200_compact``) is release 2.1's function,
+clocks, modes, port budgets and timing on the outline that the next chip
+gives each instance. It does not drop into 2.1's place: the outline and the
+pin positions change, and it has views of its own. Choose 3.0 on a chip
+whose floorplan gives the block the compact box, and 2.1 (or 1.1) on a chip
+built around the 257.04 um box. On any chip with the compact box, 3.0 is the
+only release that fits.
+
+==========================  ==========================  ==========================
+figure                      releases 1.0 to 2.1         release 3.0
+==========================  ==========================  ==========================
+bounding box                257.04 um, 66,069.6 um2     235.44 um, 55,432.0 um2
+notch (upper right)         from (128.52, 128.52) um    from (117.72, 117.72) um
+L core utilization          55.2% (2.1)                 66.1%
+bottom edge, ``axi_*``      179 pins on M5, x = 2.22    179 pins on M5, x = 2.22
+                            to 126.35 um                to 115.55 um
+left edge, APB, clocks,     104 pins on M4, y = 2.22    104 pins on M4, y = 2.22
+resets, scan                to 126.35 um                to 115.55 um
+notch lower edge            17 pins on M5, x = 130.51   17 pins on M5, x = 119.72
+                            to 133.58 um                to 122.80 um
+notch inner side            17 pins on M4, y = 130.51   17 pins on M4, y = 119.72
+                            to 133.58 um                to 122.80 um
+M9 straps                   pitch 21.6 um, VSS at       the same
+                            7.56 um, VDD at 18.36 um
+==========================  ==========================  ==========================
+
+The pins keep their names, layers, sides and order on each edge. On the
+bottom and left edges each pin keeps its place along the edge scaled from
+124.2 um to 113.4 um, and the pixel pins keep their distance from the
+inner corner. ``make check-abstract`` holds 3.0's abstract to 2.1's in
+these terms, edge by edge. The chip's grid meets the same M9 straps, since
+the core side shrank by exactly one strap pitch.
+
+Two instances of 3.0, one per eye and one mirrored (MY), draw 95.9 mW on
+the sign-off workload at TT, against 95.5 mW for two of 2.1. Each meets
+the IR drop bar (1.71% of 3%). The synchronizers' MTBF per block at SS is
+3.4e12 years, so two instances give 1.7e12 years. The timing at the
+interfaces is 2.1's: the same port budgets are met, and the clock's
+insertion delay at SS is 317.8 ps at the latest (2.1: 332.2 ps), so the
+chip balances its tree to the new Liberty models, not to 2.1's.
 
 Outline
 -------
