@@ -564,3 +564,13 @@ gate (``held_write``, ``held_reset``, ``held_pair``, ``skip_output``,
     gate_open     bank_read_held_word_fill   caught              0.0 s  sram clock errors: 3813
     all mutants caught, clean runs pass
 
+
+Release 3.0
+-----------
+
+Release 3.0 signs off release 2.1's RTL, so the sign-off draws the same
+mutants at the same places. Run 041 caught 26 of 30 and 17 of 20 in
+control logic, and every mutant has 2.1's verdict (only the bench run that
+first caught some of them differs). The seven survivors are those of 2.1
+above, each caught by the unit run that the table names; ``make
+lp-unit-mutants`` runs them on the same RTL.
