@@ -1,6 +1,122 @@
 Inishmore-WRP release notes
 ===========================
 
+Release 3.0
+-----------
+
+Release 3.0 is the 1.2 GHz grade on the compact outline of the next chip,
+level ``wrp_1200_compact``: release 2.1's RTL, function, clocks, modes,
+port budgets and timing limits on a 235.44 um die (a 55,432 um2 bounding
+box, against 66,070 um2), at 48.0 mW on the sign-off workload at TT. It is
+not a drop-in for release 2.1. The outline and the pin positions change,
+while the pin names, layers, sides and order on each edge and the M9 supply
+straps stay as in 2.1, which ``make check-abstract`` holds edge by edge.
+Choose it on a chip whose floorplan gives the block the compact box
+(integration notes, Compact outline). Releases 1.0 to 2.1 stay buildable
+and signed off, each on its own outline.
+
+It was signed off with ``--record`` in run 041 (``SIGNOFF PASS``, 28
+checks, every own check and the hand-off passing). The release run is
+``make signoff`` in a fresh clone of commit ``440f528`` with an empty build
+folder (run 042), which rebuilds all five levels; its record gives the
+result of each level.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is release 2.1's, unchanged. The changes are patches on release
+2.1's flow copy (``compact/*.patch``):
+
+===========================  ==================================================  ===================================
+change                       what it does                                        why
+===========================  ==================================================  ===================================
+outline                      core side 231.12 um, die 235.44 um, notch from      the next chip's box of at most
+                             (117.72, 117.72) um; the level's utilization        56,000 um2; 2.1's cells fill
+                             target is 66% of the L core                         66.1% of this L
+pins                         2.1's order on each edge, spread over the shorter   2.1's fixed coordinates lie beyond
+                             spans, each on the nearest free track               the new inner corner
+scan enable case analysis    lifted after the clock tree, so that the inverter   an ``INVx2`` on a 135 um net gave
+                             that keeps every SRAM idle in shift is repaired     485 ps of slew at SS (run 039)
+SRAM clock lead              the builder's buffer behind each SRAM's gate goes,  2,452 of 2.1's hold buffers sat at
+                             the gate is an ``ICGx5`` and takes its clock up     SRAM inputs, set by the flow's own
+                             to 10 ps ahead of the earliest flop                 margin (run 040)
+synchronizer scan order      each synchronizer's stages follow one another on    2.0 and 2.1 let the ``rst_n`` first
+                             their chain                                         stage drive a far scan input
+===========================  ==================================================  ===================================
+
+The utilization target differs from releases 1.0 to 2.1 because the
+outline is fixed by the next chip and the function by 2.1: at 54% the L
+would hold a third less standard-cell area (specification, Compact
+outline). The floorplan check takes each level's own target.
+
+Figures
+~~~~~~~
+
+==========================  =================================  =================================
+figure                      release 2.1 (run 037)              release 3.0 (run 041)
+==========================  =================================  =================================
+bounding box                66,069.6 um2                       55,432.0 um2
+utilization of the L core   55.23%                             66.09%
+power, workload at TT       47.74 mW                           47.95 mW
+setup SS / TT / FF          +21.2 / +169.0 / +220.3 ps         +19.5 / +176.4 / +226.6 ps
+hold SS / TT / FF           +26.4 / +14.8 / +9.5 ps            +27.8 / +13.8 / +8.7 ps
+hold buffers (at SRAMs)     3,647 (2,452)                      2,064 (1,012)
+skew / insertion, SS        76.8 / 332.2 ps                    86.8 / 317.8 ps
+IR drop                     1.55%                              1.71%
+MTBF per block, SS          1.1e13 years                       3.4e12 years
+window                      22,957 cycles                      22,957 cycles
+==========================  =================================  =================================
+
+Shift mode keeps over 6.6 ns of setup slack at every corner, and the SLVT
+share is 9.6%. Two instances draw 95.9 mW.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The views are those of release 2.1 in kind, built into
+``build/compact/handoff`` by ``make signoff`` (or ``make
+compact-handoff``) and held to the layout by ``make check-handoff``, whose
+trial top places two instances, one mirrored, and the four orientations.
+The drop-in check does not apply to a new abstract, so ``make
+check-abstract`` finds each edge by its role (bottom, left, notch lower
+edge, notch inner side) and holds the pin names, layers and order on each,
+each supply net's M9 pitch and first strap centre, and the planned
+outline, and it fails on three bad copies of 3.0's abstract.
+
+The GDS view is written by ``scripts/gds_time.py`` with every library and
+structure date set to 2000-01-01 00:00:00, so a clean rebuild gives the
+same bytes, and ``make check-gds-checksum`` holds it to
+``compact/wrp.gds.sha256``. The GDS views of releases 1.0 to 2.1 keep their
+scripts and carry their write time. SHA-256 of the views of run 041, from
+their ``MANIFEST``::
+
+    file                    bytes  sha256
+    wrp.gds             120317028  d628a1ccb83e16c3c26f0f1e3ffa1447a1fa1e7a01fb0e07d698be82ebeeba6c
+    wrp.lef                 51149  c3de2c9da28da8d3aaad48dbfbbd35718bde7854e546f84f2c0a52aa8fc03e83
+    wrp_func_ss.lib        855401  73e6a1622c985d09ed53823e1f55306b0f4a8955dee70487cd30613b5d9c26a0
+    wrp_func_tt.lib        848397  269ec75f784787e5da563e4174224015e750c2076f11a31cbcf725435d0bc7db
+    wrp_func_ff.lib        855675  2aa2f7b375a2efc5f7d4a5860eb4ec0cfc5f1f97d429dc9c436d7129d3075621
+    wrp_shift_ss.lib       860453  552d514fe019f0e0a1e6145007f1ef25485ce00ae7f9e350e73d475dcd99a3db
+    wrp_shift_tt.lib       853391  94d3260b6e3300c66ae99c163e1a6ee4522d273eb78e0568f532801ea25c27a5
+    wrp_shift_ff.lib       860647  de770362481580deac915ac1ff80f9bd1b66695ee1367bd388c0737a9cf7d552
+    wrp.v                16007502  636c3604b34412e76eb4c42a2e50c59e36d9c866be401a0478da252562097c12
+    wrp_pg.v             18378429  38428f5269d52682c3166618177ac3ae3c9438f2f820330fe199c868bfcdc55c
+    wrp.spef            101767277  ca234926735a446b90df40c0723618447a1495c328c7fe1eb8bdbe7fc2854c0e
+    wrp_func.sdc             4547  972bc32ab27b09e0cc9ef4a950cec7442d1d22b63e3883f47ede219f8a54a7c5
+    wrp_shift.sdc            3707  8a4cd2ae385c0c477afbf456a2034716e47da205bfd0e0f877e6cb03337bf262
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+- Power and IR drop are estimates, because the SRAMs have only a typical
+  view.
+- The SRAM clock lead was judged against the SRAM view's hold and setup
+  times, which the view gives for a typical corner only.
+- The MTBF rests on the tau and T0 of run 033, measured on the cell's
+  extracted netlist with its resistors shorted.
+- The clock tree's count above the gates was not traced to a cause in 3.0;
+  runs of the tree step showed it to swing widely with tiny changes.
+
 Release 2.1
 -----------
 
