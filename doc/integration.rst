@@ -464,6 +464,10 @@ whole.
 The 1.2 GHz grade has the same nine chains and ports, ordered the same
 way, with 2,741 or 2,742 flops on each ``clk`` chain and 87 on ``pclk``
 (run 031). Scan patterns must therefore come from each grade's own netlist.
+Release 3.0 keeps each synchronizer's stages next to one another on their
+chain (stage1, stage2 and the third flop), so that a first stage drives
+its own second stage only, and its ``clk`` chains hold 2,750 or 2,751
+flops (run 041). Its patterns, too, come from its own netlist.
 
 Spare cells
 -----------
