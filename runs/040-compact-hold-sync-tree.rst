@@ -56,6 +56,17 @@ most 10 ps (fast corner) ahead of the earliest flop on ``clk``::
 
     [INFO FLW-0705] 9 buffers behind the SRAM clock gates removed; the gates moved up 2, 2, 2, 2, 1, 1, 2, 2, 0 levels, the earliest flop at 152.4 ps, the SRAMs from 143.1 ps.
 
+SRAM clock arrival over the nine pins, earliest early to latest late, from
+the sign-off's own sessions (``scripts/sram_clock_arrival.py``):
+
+======  ==================  ==================
+corner  2.1 (run 037), ps   3.0 (run 041), ps
+======  ==================  ==================
+SS      263.4 .. 327.3      231.9 .. 293.9
+TT      198.1 .. 241.7      172.7 .. 214.6
+FF      160.1 .. 193.1      139.0 .. 170.5
+======  ==================  ==================
+
 On the record layout (run 041), ``make sram-hold`` gives 1,054 hold buffers
 in the SRAM input cones against 2,467 for 2.1 by the same count, and 743
 buffered inputs against 1,098. The SRAM input setup at SS is now 126 to

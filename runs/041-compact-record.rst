@@ -68,5 +68,6 @@ SRAM clock pins 3.031, stated SRAM power 26.000, clock tree 5.688 (2.1:
 hold buffers 0.290 (0.371). The SRAM clock gates now drive their SRAMs
 themselves (0.022 mW with the gates).
 
+No violation was left after routing, so the layout needed no ECO stage.
 The plain run was left out: the release run compares the record with
 ``--release``.
