@@ -15,11 +15,14 @@ Choose it on a chip whose floorplan gives the block the compact box
 (integration notes, Compact outline). Releases 1.0 to 2.1 stay buildable
 and signed off, each on its own outline.
 
-It was signed off with ``--record`` in run 041 (``SIGNOFF PASS``, 28
-checks, every own check and the hand-off passing). The release run is
-``make signoff`` in a fresh clone of commit ``440f528`` with an empty build
-folder (run 042), which rebuilds all five levels; its record gives the
-result of each level.
+It was built from commit ``440f528`` by ``make signoff`` in a fresh clone
+with an empty build folder (run 042, ``runs/042-release-3.0.rst``), which
+rebuilt and signed off releases 1.0, 1.1, 2.0 and 2.1 as before and then
+built release 3.0 from synthesis to GDS and signed it off with the release
+bars: ``SIGNOFF PASS`` with 29 checks, the figures record of run 041
+compared, every own check passing, the views built and held to the layout,
+the abstract held to release 2.1's by edge role, and the GDS view equal to
+the released checksum. Nothing is listed in ``signoff/pending``.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
@@ -88,7 +91,8 @@ structure date set to 2000-01-01 00:00:00, so a clean rebuild gives the
 same bytes, and ``make check-gds-checksum`` holds it to
 ``compact/wrp.gds.sha256``. The GDS views of releases 1.0 to 2.1 keep their
 scripts and carry their write time. SHA-256 of the views of run 041, from
-their ``MANIFEST``::
+their ``MANIFEST``, which the clean rebuild of run 042 gave again byte for
+byte, the GDS included::
 
     file                    bytes  sha256
     wrp.gds             120317028  d628a1ccb83e16c3c26f0f1e3ffa1447a1fa1e7a01fb0e07d698be82ebeeba6c

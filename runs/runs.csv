@@ -40,3 +40,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 039,039-compact-floorplan.rst,GDS and trial slack and electrical sign-off of release 3.0 (electrical failed on the scan_en inverter net; fixed),16.1,0.0,8.3,0,0,
 040,040-compact-hold-sync-tree.rst,trial layouts of the SRAM clock lead and the synchronizer scan order,19.5,0.0,8.7,,0,14547
 041,041-compact-record.rst,GDS and sign-off of release 3.0 (--record; make signoff-compact),19.5,0.0,8.7,,0,14547
+042,042-release-3.0.rst,GDS and the five sign-offs (make signoff; 1.1 2.0 2.1 3.0 --release),19.5,0.0,8.7,,0,14547
