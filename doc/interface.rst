@@ -113,11 +113,11 @@ synchronizer, so "while the core is in reset" is as seen from ``pclk``: a
 transfer that starts within two ``pclk`` cycles of a change of ``rst_n`` may
 see either state. An APB transfer takes at least the round trip through the two clock
 domains, about four ``pclk`` cycles; ``apb_pready`` is low until then.
-In release 2.1 the request passes three flops into ``clk``, so every
-transfer takes one ``clk`` cycle longer. The core reset of release 2.1
-still asserts two ``clk`` cycles after ``rst_n`` falls but ends one cycle
-later, three cycles after ``rst_n`` rises, and ``pclk`` sees both changes
-one ``clk`` cycle later.
+In releases 2.1 and 1.2 the request passes three flops into ``clk``, so
+every transfer takes one ``clk`` cycle longer. The core reset of these two
+releases still asserts two ``clk`` cycles after ``rst_n`` falls but ends
+one cycle later, three cycles after ``rst_n`` rises, and ``pclk`` sees
+both changes one ``clk`` cycle later.
 
 Requests that meet
 ------------------

@@ -413,10 +413,13 @@ gate enable of that domain, so gated flops see the reset too.
 In release 2.1 the core reset's synchronizer and the APB request's
 synchronizer into ``clk`` have three flops, because two leave the 1.2 GHz
 block under its MTBF target at SS (integration notes, Clock-domain
-crossings). The core reset still asserts two ``clk`` cycles after
-``rst_n`` falls, and it ends three cycles after ``rst_n`` rises, one cycle
-later than in the other releases. Each APB transfer takes one ``clk``
-cycle longer to reach the register file.
+crossings). Release 1.2 (level ``wrp_eco2``) makes the same change on
+release 1.1 as a metal-only ECO, since two flops leave the 1.125 GHz block
+under the target too. In both releases the core reset still asserts two
+``clk`` cycles after ``rst_n`` falls, and it ends three cycles after
+``rst_n`` rises, one cycle later than in releases 1.0, 1.1 and 2.0. The
+APB side takes the core reset state from the third flop alone. Each APB
+transfer takes one ``clk`` cycle longer to reach the register file.
 
 Core reset alone (``rst_n``)
   Clears the whole core. ``rst_n`` is also the reset of the AXI port and of
