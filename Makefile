@@ -174,14 +174,16 @@ path-report:
 # Release 1.0: the whole sign-off on the final layout and the project's own
 # checks. Release 1.1 then follows from it (eco/eco.mk): the ECO, its
 # sign-off with the release bars, its own checks and the hand-off views.
-# Release 2.0, the 1.2 GHz grade, follows (grade1200/grade.mk), since its
+# Release 1.2 (eco2/eco2.mk) is the next ECO, on release 1.1's layout, and
+# its abstract must equal release 1.1's. Release 2.0, the 1.2 GHz grade, follows (grade1200/grade.mk), since its
 # abstract is held to release 1.1's, then release 2.1 (grade1200lp/lp.mk),
 # held to release 2.0's, and release 3.0 (compact/compact.mk) comes last,
 # its abstract held to release 2.1's by edge role.
 # Each sign-off run takes about 36 GB, so they run one after the other, and
 # nothing else large should run beside them.
-# SIGNOFF_ARGS=--record and ECO_SIGNOFF_ARGS=--record (a run without the
-# release bars, which compare with the record) renew
+# SIGNOFF_ARGS=--record and ECO_SIGNOFF_ARGS=--record (or the other
+# levels' *_SIGNOFF_ARGS; a run without the release bars, which compare with
+# the record) renew
 # runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
 signoff: finish
@@ -194,6 +196,7 @@ signoff: finish
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=build/signoff-full/layout/final.v || status=1; \
 	scripts/check_fails.sh final || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \
 	$(MAKE) --no-print-directory signoff-lp || status=1; \
 	$(MAKE) --no-print-directory signoff-compact || status=1; \

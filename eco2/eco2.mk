@@ -45,3 +45,5 @@ ECO2_CHECKS = $(ECO2_DIR)/checks
 eco2-check-reset: $(ECO2_SRC)/.patched
 	$(MAKE) --no-print-directory check-reset RESET_RTL="$(sort $(wildcard $(ECO2_SRC)/rtl/*.sv))" \
 	  RESET_WORK=$(ECO2_CHECKS)/reset
+
+include eco2/layout.mk

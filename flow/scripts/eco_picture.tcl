@@ -1,5 +1,6 @@
-# Close-up of the ECO: the register file's spare group with the nets that the
-# change routed, highlighted over the cells and the other wires
+# Close-up of an ECO: the used spares with the nets that the change routed,
+# highlighted over the cells and the other wires. The nets are those that
+# ECO_NETS_FILE lists, else release 1.1's eco_falloff_* nets.
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
@@ -22,8 +23,14 @@ set x1 inf
 set y1 inf
 set x2 -inf
 set y2 -inf
+set names {}
+if {[info exists ::env(ECO_NETS_FILE)]} {
+  set file [open $::env(ECO_NETS_FILE)]
+  set names [split [string trim [read $file]] \n]
+  close $file
+}
 foreach net [$block getNets] {
-  if {![string match eco_falloff_* [$net getName]]} {
+  if {$names eq "" ? ![string match eco_falloff_* [$net getName]] : [$net getName] ni $names} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -38,7 +45,13 @@ if {$x1 == inf} {
   error "no ECO net in $::env(DEF_IN)"
 }
 set margin [expr {5 * $dbu}]
-select -type Net -name "eco_falloff_*" -highlight 0
+if {$names eq ""} {
+  select -type Net -name "eco_falloff_*" -highlight 0
+} else {
+  foreach name $names {
+    select -type Net -name $name -highlight 0
+  }
+}
 puts "picture area [expr {($x1 - $margin) / double($dbu)}] [expr {($y1 - $margin) / double($dbu)}] [expr {($x2 + $margin) / double($dbu)}] [expr {($y2 + $margin) / double($dbu)}]"
 save_image -resolution 0.02 -area [list [expr {($x1 - $margin) / double($dbu)}] [expr {($y1 - $margin) / double($dbu)}] \
   [expr {($x2 + $margin) / double($dbu)}] [expr {($y2 + $margin) / double($dbu)}]] $::env(IMAGE_OUT)

@@ -1,0 +1,624 @@
+# Release 1.2 on release 1.1's routed block: the request and rst_n
+# synchronizers into clk get a third flop. Spare flops and gates are wired in,
+# each third flop chosen by the resolution time that it gives at the slow
+# corner, and the new wiring keeps to M2 to M5.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_start.odb 6_0_start.sdc
+read_spef $::env(RESULTS_DIR)/6_0_start.spef
+set_cmd_units -time ps -distance um -capacitance fF
+
+
+proc find_one {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 721 "ECO: [llength $found] instances match $pattern, not one."
+  }
+  return [lindex $found 0]
+}
+
+proc pin {inst name} {
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 722 "ECO: [$inst getName]/$name is missing or unconnected."
+  }
+  return $iterm
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 723 "ECO: net [$net getName] has no driver."
+}
+
+proc master_of {iterm} {
+  return [[[$iterm getInst] getMaster] getName]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc distance {first second} {
+  lassign [centre $first] x1 y1
+  lassign [centre $second] x2 y2
+  expr {(abs($x1 - $x2) + abs($y1 - $y2)) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# Walks from a net back through buffers and inverters to a flop output, and
+# returns the flop and the number of inversions on the way.
+proc trace_back {net} {
+  set inversions 0
+  while {1} {
+    set out [driver $net]
+    set master [master_of $out]
+    if {[string match SDF* $master] || [string match DFF* $master]} {
+      return [list [$out getInst] $inversions]
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      utl::error FLW 724 "ECO: [[$out getInst] getName] ($master) on the way back from [$net getName] is no buffer."
+    }
+    set net [[pin [$out getInst] A] getNet]
+  }
+}
+
+# Wire surgery. A pin that leaves a net takes with it only the branch of wire
+# that served it alone, so that the rest of the net, and any wire on M6 and
+# above, stays as routed.
+proc wire_items {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set items {}
+  set layer ""
+  set last ""
+  while {1} {
+    set code [$decoder next]
+    switch $code {
+      0 - 1 {
+        set layer [$decoder getLayer]
+        set type [$decoder getWireType]
+        set last ""
+        if {$code == 1} {
+          set last [list [lindex [$decoder getPoint] 0] [lindex [$decoder getPoint] 1] ""]
+        }
+      }
+      4 - 5 {
+        set point [$decoder getPoint]
+        if {$code == 5} {
+          set point [$decoder getPoint_ext]
+        }
+        set x [lindex $point 0]
+        set y [lindex $point 1]
+        set extension [expr {$code == 5 ? [lindex $point 2] : ""}]
+        if {$last ne ""} {
+          lappend items [list segment $layer $type [lindex $last 0] [lindex $last 1] [lindex $last 2] $x $y $extension]
+        }
+        set last [list $x $y $extension]
+      }
+      7 {
+        set via [$decoder getTechVia]
+        lappend items [list via $layer $type [lindex $last 0] [lindex $last 1] $via]
+        set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+      }
+      8 {
+        lappend items [list rect $layer $type [lindex $last 0] [lindex $last 1] [$decoder getRect]]
+      }
+      9 - 10 {}
+      12 {
+        break
+      }
+      default {
+        utl::error FLW 734 "ECO: wire of [[$wire getNet] getName] holds a kind of shape ($code) that the surgery does not handle."
+      }
+    }
+  }
+  return $items
+}
+
+# points where an item meets others, by layer
+proc item_nodes {item} {
+  lassign $item kind layer type x y
+  switch $kind {
+    segment {
+      return [list [list [$layer getName] $x $y] [list [$layer getName] [lindex $item 6] [lindex $item 7]]]
+    }
+    via {
+      set via [lindex $item 5]
+      return [list [list [[$via getBottomLayer] getName] $x $y] [list [[$via getTopLayer] getName] $x $y]]
+    }
+    rect {
+      return [list [list [$layer getName] $x $y]]
+    }
+  }
+}
+
+proc on_item {node item} {
+  lassign $node layer x y
+  lassign $item kind item_layer type x1 y1
+  if {$kind ne "segment" || [$item_layer getName] ne $layer} {
+    return 0
+  }
+  set x2 [lindex $item 6]
+  set y2 [lindex $item 7]
+  expr {$x >= min($x1, $x2) && $x <= max($x1, $x2) && $y >= min($y1, $y2) && $y <= max($y1, $y2)}
+}
+
+proc touches {item node} {
+  expr {[lsearch -exact [item_nodes $item] $node] >= 0 || [on_item $node $item]}
+}
+
+proc in_pin {node iterm} {
+  lassign $node layer x y
+  foreach shape [$iterm getGeometries] {
+    lassign $shape shape_layer box
+    if {[$shape_layer getName] eq $layer && $x >= [$box xMin] && $x <= [$box xMax] \
+      && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc cut_pin {iterm} {
+  set net [$iterm getNet]
+  set wire [$net getWire]
+  reconnect $iterm NULL
+  if {$wire eq "NULL"} {
+    return
+  }
+  set items [wire_items $wire]
+  set others [$net getITerms]
+
+  # Leaves that reach no remaining pin are taken off one by one, starting at
+  # the pin that left. Patches go with the last wire or via at their point.
+  set removed {}
+  set changed 1
+  while {$changed} {
+    set changed 0
+    for {set index 0} {$index < [llength $items]} {incr index} {
+      if {$index in $removed} {
+        continue
+      }
+      set item [lindex $items $index]
+      set nodes [item_nodes $item]
+      set keep 0
+      set front 0
+      foreach node $nodes {
+        if {[in_pin $node $iterm]} {
+          set front 1
+        }
+        foreach other $others {
+          if {[in_pin $node $other]} {
+            set keep 1
+          }
+        }
+      }
+      if {$keep} {
+        continue
+      }
+      set joined {}
+      for {set other 0} {$other < [llength $items]} {incr other} {
+        if {$other == $index} {
+          continue
+        }
+        set other_item [lindex $items $other]
+        set contact 0
+        foreach node $nodes {
+          if {[touches $other_item $node]} {
+            set contact 1
+            if {$other ni $removed && [lindex $other_item 0] ne "rect"} {
+              dict set joined $node 1
+            }
+          }
+        }
+        foreach node [item_nodes $other_item] {
+          if {[on_item $node $item]} {
+            set contact 1
+            if {$other ni $removed && [lindex $other_item 0] ne "rect" && [lsearch -exact $nodes $node] < 0} {
+              dict set joined interior 1
+            }
+          }
+        }
+        if {$contact && $other in $removed} {
+          set front 1
+        }
+      }
+      if {!$front} {
+        continue
+      }
+      set limit [expr {[lindex $item 0] eq "rect" ? 0 : 1}]
+      if {[dict size $joined] <= $limit && ![dict exists $joined interior]} {
+        lappend removed $index
+        set changed 1
+      }
+    }
+  }
+
+  for {set index 0} {$index < [llength $items]} {incr index} {
+    set nodes [item_nodes [lindex $items $index]]
+    if {$index in $removed} {
+      foreach node $nodes {
+        if {[lindex $node 0] ni {M1 M2 M3 M4 M5}} {
+          utl::error FLW 735 "ECO: cutting [[$iterm getInst] getName]/[[$iterm getMTerm] getName] off [$net getName]\
+            would remove wire on [lindex $node 0]."
+        }
+      }
+    } else {
+      foreach node $nodes {
+        if {[in_pin $node $iterm]} {
+          utl::error FLW 739 "ECO: wire of [$net getName] still reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName]."
+        }
+      }
+    }
+  }
+  odb::dbWire_destroy $wire
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  for {set index 0} {$index < [llength $items]} {incr index} {
+    if {$index in $removed} {
+      continue
+    }
+    lassign [lindex $items $index] kind layer type x y
+    $encoder newPath $layer $type
+    switch $kind {
+      segment {
+        lassign [lindex $items $index] kind layer type x1 y1 extension1 x2 y2 extension2
+        if {$extension1 eq ""} {
+          $encoder addPoint $x1 $y1
+        } else {
+          $encoder addPoint $x1 $y1 $extension1
+        }
+        if {$extension2 eq ""} {
+          $encoder addPoint $x2 $y2
+        } else {
+          $encoder addPoint $x2 $y2 $extension2
+        }
+      }
+      via {
+        $encoder addPoint $x $y
+        $encoder addTechVia [lindex [lindex $items $index] 5]
+      }
+      rect {
+        $encoder addPoint $x $y
+        $encoder addRect {*}[lindex [lindex $items $index] 5]
+      }
+    }
+  }
+  $encoder end
+  lappend ::cut_nets [$net getName]
+  utl::info FLW 736 "ECO: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] cut off [$net getName],\
+    [llength $removed] of [llength $items] wire items removed."
+}
+
+# synchronizers and the reset tree
+set request_first [find_one {u_apb.u_request_sync.stage1$*}]
+set request_second [find_one {u_apb.u_request_sync.stage2$*}]
+set reset_second [find_one {u_core_reset.stage2$*}]
+set state_first [find_one {u_apb.u_core_reset_sync.stage1$*}]
+set request_out [[pin $request_second QN] getNet]
+set reset_out [[pin $reset_second QN] getNet]
+
+proc functional_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# The reset tree's root is the one functional load of stage 2. It keeps its
+# size, and takes the new reset in place of stage 2's output.
+set roots [functional_loads $reset_out]
+if {[llength $roots] != 1 || ![regexp {^(INV|BUF)} [master_of [lindex $roots 0]]]} {
+  utl::error FLW 725 "ECO: stage 2 of u_core_reset drives [llength $roots] functional loads, not one buffer."
+}
+set root_in [lindex $roots 0]
+set root [$root_in getInst]
+
+# The request's stage 2 clears on the core reset through a NOR2 at its D,
+# and so does the third flop.
+set request_gate [[driver [[pin $request_second D] getNet]] getInst]
+if {![string match NOR2* [[$request_gate getMaster] getName]]} {
+  utl::error FLW 726 "ECO: stage 2 of the request synchronizer has no NOR2 of stage 1 and the reset at its D."
+}
+lassign [trace_back [[pin $state_first D] getNet]] source inversions
+if {$source ne $reset_second || $inversions % 2} {
+  utl::error FLW 727 "ECO: [[pin $state_first D] getNet] is not the core reset of u_core_reset's stage 2."
+}
+set request_loads [functional_loads $request_out]
+utl::info FLW 728 "ECO: reset root [$root getName] ([[$root getMaster] getName]),\
+  [llength $request_loads] loads of the request's stage 2."
+
+# Free spares: every input, and a flop's D, still on a tie net of its group
+proc free_spare {inst} {
+  if {![string match spare_* [$inst getName]] || [$inst getName] in $::used} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [[$iterm getMTerm] getName]
+    if {[string match SDF* [[$inst getMaster] getName]] && $name ne "D"} {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL" || ![string match spare_*_low_* [[$iterm getNet] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc spares {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]] && [free_spare $inst]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc spare_inputs {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} $inputs
+}
+
+proc nearest {candidates reference} {
+  set best ""
+  foreach inst $candidates {
+    set length [distance $inst $reference]
+    if {$best eq "" || $length < $best_length} {
+      set best $inst
+      set best_length $length
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 729 "ECO: no free spare left near [$reference getName]."
+  }
+  return $best
+}
+
+set used {}
+
+# Spares and their tie nets are dont_touch, lifted around each change of a
+# connection and set again after it.
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set objects [list $inst]
+  if {[$iterm getNet] ne "NULL"} {
+    lappend objects [$iterm getNet]
+  }
+  if {$net ne "NULL"} {
+    lappend objects $net
+  }
+  set held {}
+  foreach object $objects {
+    lappend held [$object isDoNotTouch]
+    $object setDoNotTouch 0
+  }
+  $iterm disconnect
+  if {$net ne "NULL"} {
+    $iterm connect $net
+  }
+  foreach object $objects state $held {
+    $object setDoNotTouch $state
+  }
+}
+
+# Trial wiring. A trial gate's output net gets the wire capacitance of its
+# length, since the extracted parasitics know no new net.
+set wire_capacitance 0.173
+proc trial_net {name driver_pin load_pin} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  reconnect $driver_pin $net
+  reconnect $load_pin $net
+  set length [distance [$driver_pin getInst] [$load_pin getInst]]
+  set_load [expr {$length * $::wire_capacitance}] [get_nets $name]
+  return $net
+}
+
+proc stage_slack {from to} {
+  set slack ""
+  foreach path [find_timing_paths -from [get_pins [$from getName]/CLK] -to [get_pins [$to getName]/D] \
+    -path_delay max -corner slow] {
+    set slack [get_property $path slack]
+  }
+  if {$slack eq ""} {
+    utl::error FLW 730 "ECO: no path from [$from getName] to [$to getName]."
+  }
+  return $slack
+}
+
+# Each candidate flop within reach is tried with the nearest free gate, and
+# the one whose stage 2 to stage 3 path has the most setup slack at the slow
+# corner is kept. Its clock arrival counts in that slack.
+proc choose_third {label second gate_master gate_inputs reach} {
+  set candidates {}
+  foreach flop [spares SDFHx1*] {
+    set length [distance $flop $second]
+    if {$length <= $reach} {
+      lappend candidates [list $length $flop]
+    }
+  }
+  set best ""
+  foreach item [lsort -real -index 0 $candidates] {
+    lassign $item length flop
+    set gate [nearest [spares $gate_master] $flop]
+    set saved {}
+    foreach iterm [spare_inputs $gate] net $gate_inputs {
+      lappend saved $iterm [$iterm getNet]
+      reconnect $iterm $net
+    }
+    set d_pin [$flop findITerm D]
+    lappend saved $d_pin [$d_pin getNet]
+    set net [trial_net eco_sync_trial [$gate findITerm Y] $d_pin]
+    set slack [stage_slack $second $flop]
+    utl::info FLW 731 [format "ECO: %s candidate %s at %.1f um with %s: %.1f ps from stage 2 at the slow corner." \
+      $label [$flop getName] $length [$gate getName] $slack]
+    reconnect [$gate findITerm Y] NULL
+    dict for {iterm old} $saved {
+      reconnect $iterm $old
+    }
+    odb::dbNet_destroy $net
+    if {$best eq "" || $slack > [lindex $best 0]} {
+      set best [list $slack $flop $gate]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 732 "ECO: no free spare flop within $reach um of [$second getName]."
+  }
+  lassign $best slack flop gate
+  utl::info FLW 733 [format "ECO: %s third stage %s with %s, %.1f ps." $label [$flop getName] [$gate getName] $slack]
+  lappend ::used [$flop getName] [$gate getName]
+  return [list $flop $gate]
+}
+
+# A net that gains a pin is routed again by the incremental global route,
+# which takes its wire off the held layers. So the third flop's reset comes
+# from the leaf of the reset tree nearest to stage 2 that has no wire above
+# M5, with the reset's polarity.
+proc held_wire {net} {
+  if {[$net getWire] eq "NULL"} {
+    return 0
+  }
+  foreach item [wire_items [$net getWire]] {
+    foreach node [item_nodes $item] {
+      if {[lindex $node 0] ni {M1 M2 M3 M4 M5}} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set reset_leaf ""
+set queue [list [list [[$root findITerm Y] getNet] [string match INV* [[$root getMaster] getName]]]]
+while {[llength $queue]} {
+  set queue [lassign $queue entry]
+  lassign $entry net inversions
+  if {$inversions % 2 == 0 && ![held_wire $net]} {
+    set length [distance $request_second [[driver $net] getInst]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set length [expr {min($length, [distance $request_second [$iterm getInst]])}]
+      }
+    }
+    if {$reset_leaf eq "" || $length < $reset_leaf_length} {
+      set reset_leaf $net
+      set reset_leaf_length $length
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set master [master_of $iterm]
+    if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} $master]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend queue [list $next [expr {$inversions + [string match INV* $master]}]]
+      }
+    }
+  }
+}
+if {$reset_leaf eq ""} {
+  utl::error FLW 740 "ECO: the reset tree has no net with the reset's polarity below M6."
+}
+utl::info FLW 741 [format "ECO: third flop's reset from %s, %.1f um from the request's stage 2." \
+  [$reset_leaf getName] $reset_leaf_length]
+
+lassign [choose_third request $request_second NOR2x1* [list $request_out $reset_leaf] 80] request_third request_nor
+lassign [choose_third reset $reset_second INVx* [list $reset_out] 80] reset_third reset_inverter
+set reset_nor [nearest [spares NOR2x1*] $root]
+lappend used [$reset_nor getName]
+set root_driver [nearest [spares INVx*] $root]
+lappend used [$root_driver getName]
+
+proc join_pin {iterm net} {
+  if {[held_wire $net]} {
+    utl::error FLW 742 "ECO: [$net getName] has wire above M5 and cannot take a new pin."
+  }
+  reconnect $iterm $net
+  lappend ::joined_nets [$net getName]
+}
+
+proc new_net {name driver_pin} {
+  set net [odb::dbNet_create [ord::get_db_block] eco_sync_$name]
+  reconnect $driver_pin $net
+  lappend ::new_nets [$net getName]
+  return $net
+}
+
+set cut_nets {}
+set joined_nets {}
+set new_nets {}
+# pins that leave their nets
+foreach iterm $request_loads {
+  cut_pin $iterm
+}
+foreach inst [list $request_nor $reset_inverter $reset_nor $root_driver] {
+  foreach iterm [spare_inputs $inst] {
+    cut_pin $iterm
+  }
+}
+cut_pin [$request_third findITerm D]
+cut_pin [$reset_third findITerm D]
+cut_pin $root_in
+cut_pin [pin $state_first D]
+
+global_route -start_incremental
+
+# request: stage 3 <= stage 2 outside reset, and the core reads stage 3
+lassign [spare_inputs $request_nor] nor_a nor_b
+join_pin $nor_a $request_out
+join_pin $nor_b $reset_leaf
+join_pin [$request_third findITerm D] [new_net request_next [$request_nor findITerm Y]]
+set request_third_out [[pin $request_third QN] getNet]
+foreach iterm $request_loads {
+  join_pin $iterm $request_third_out
+}
+
+# reset: stage 3 <= stage 2, rst = ~stage2 | ~stage3 into the root, and the
+# pclk side takes ~stage3 alone
+set reset_third_out [[pin $reset_third QN] getNet]
+join_pin [lindex [spare_inputs $reset_inverter] 0] $reset_out
+join_pin [$reset_third findITerm D] [new_net reset_next [$reset_inverter findITerm Y]]
+lassign [spare_inputs $reset_nor] nor_a nor_b
+join_pin $nor_a $reset_out
+join_pin $nor_b $reset_third_out
+join_pin [lindex [spare_inputs $root_driver] 0] [new_net reset_done [$reset_nor findITerm Y]]
+join_pin $root_in [new_net reset [$root_driver findITerm Y]]
+join_pin [$state_first findITerm D] $reset_third_out
+
+foreach inst [list $request_third $request_nor $reset_third $reset_inverter $reset_nor $root_driver] {
+  utl::info FLW 737 "ECO: spare [$inst getName] ([[$inst getMaster] getName]) used."
+}
+utl::info FLW 738 "ECO: cut [lsort -unique $cut_nets]; joined [lsort -unique $joined_nets]; new $new_nets."
+
+set file [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
+puts $file [join [lsort -unique [concat $new_nets $joined_nets]] \n]
+close $file
+
+set_routing_layers -signal M2-M5
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
