@@ -8,7 +8,6 @@ load_design 6_0_start.odb 6_0_start.sdc
 read_spef $::env(RESULTS_DIR)/6_0_start.spef
 set_cmd_units -time ps -distance um -capacitance fF
 
-
 proc find_one {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -340,6 +339,34 @@ if {$source ne $reset_second || $inversions % 2} {
   utl::error FLW 727 "ECO: [[pin $state_first D] getNet] is not the core reset of u_core_reset's stage 2."
 }
 set request_loads [functional_loads $request_out]
+
+# Stage 2 of the reset reaches the next flop of its scan chain through the
+# reset tree. That scan input moves to stage 2's own output with the same
+# polarity, so that the chains keep their order and length.
+proc scan_taps {net inversions} {
+  set taps {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [master_of $iterm]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      lappend taps [list $iterm $inversions]
+    } elseif {[[$iterm getMTerm] getName] eq "A" && [regexp {^(INV|BUF)} $master]} {
+      set next [[[$iterm getInst] findITerm Y] getNet]
+      if {$next ne "NULL"} {
+        lappend taps {*}[scan_taps $next [expr {$inversions + [string match INV* $master]}]]
+      }
+    }
+  }
+  return $taps
+}
+set reset_taps [scan_taps [[$root findITerm Y] getNet] [string match INV* [[$root getMaster] getName]]]
+foreach tap $reset_taps {
+  lassign $tap iterm inversions
+  utl::info FLW 743 "ECO: scan input [[$iterm getInst] getName]/SI follows stage 2 of u_core_reset through the reset tree\
+    ([[$iterm getNet] getName], $inversions inversions)."
+}
 utl::info FLW 728 "ECO: reset root [$root getName] ([[$root getMaster] getName]),\
   [llength $request_loads] loads of the request's stage 2."
 
@@ -582,6 +609,9 @@ cut_pin [$request_third findITerm D]
 cut_pin [$reset_third findITerm D]
 cut_pin $root_in
 cut_pin [pin $state_first D]
+foreach tap $reset_taps {
+  cut_pin [lindex $tap 0]
+}
 
 global_route -start_incremental
 
@@ -599,13 +629,18 @@ foreach iterm $request_loads {
 # pclk side takes ~stage3 alone
 set reset_third_out [[pin $reset_third QN] getNet]
 join_pin [lindex [spare_inputs $reset_inverter] 0] $reset_out
-join_pin [$reset_third findITerm D] [new_net reset_next [$reset_inverter findITerm Y]]
+set reset_next [new_net reset_next [$reset_inverter findITerm Y]]
+join_pin [$reset_third findITerm D] $reset_next
 lassign [spare_inputs $reset_nor] nor_a nor_b
 join_pin $nor_a $reset_out
 join_pin $nor_b $reset_third_out
 join_pin [lindex [spare_inputs $root_driver] 0] [new_net reset_done [$reset_nor findITerm Y]]
 join_pin $root_in [new_net reset [$root_driver findITerm Y]]
 join_pin [$state_first findITerm D] $reset_third_out
+foreach tap $reset_taps {
+  lassign $tap iterm inversions
+  join_pin $iterm [expr {$inversions % 2 ? $reset_next : $reset_out}]
+}
 
 foreach inst [list $request_third $request_nor $reset_third $reset_inverter $reset_nor $root_driver] {
   utl::info FLW 737 "ECO: spare [$inst getName] ([[$inst getMaster] getName]) used."
