@@ -69,3 +69,17 @@ wrp_eco,setup_slack_ns,0.01876
 wrp_eco,synth_cells,66841
 wrp_eco,timed_endpoints,90979
 wrp_eco,wire_length_um,649747
+wrp_eco2,bench_window_cycles,23463
+wrp_eco2,cell_area_um2,14582.6
+wrp_eco2,core_area_um2,63867.4
+wrp_eco2,die_area_um2,66069.6
+wrp_eco2,excepted_endpoints,2500
+wrp_eco2,exceptions,15
+wrp_eco2,hold_slack_ns,0.009369
+wrp_eco2,max_delays_ns,15.8888
+wrp_eco2,period_ns,0.8888
+wrp_eco2,power_mw,70.8757
+wrp_eco2,setup_slack_ns,0.01876
+wrp_eco2,synth_cells,69661
+wrp_eco2,timed_endpoints,90983
+wrp_eco2,wire_length_um,649849
