@@ -46,4 +46,4 @@ eco2-check-reset: $(ECO2_SRC)/.patched
 	$(MAKE) --no-print-directory check-reset RESET_RTL="$(sort $(wildcard $(ECO2_SRC)/rtl/*.sv))" \
 	  RESET_WORK=$(ECO2_CHECKS)/reset
 
-include eco2/layout.mk
+include eco2/layout.mk eco2/sync.mk

@@ -10,9 +10,12 @@
 Each sign-off folder is timed at each corner in a session of its own, one
 after the other, from the sign-off's Liberty files, layout, parasitics and
 constraints. The MTBF rests on the assumed tau and T0 given as options,
-since the kit's Liberty carries no metastability data. With
---first-stage-loads the loads of each first stage follow, and the script
-exits 1 when one drives anything but its own second stage.
+since the kit's Liberty carries no metastability data. A third stage is
+found by its connections, not by its name, so that a spare flop made into
+one is found too. With --first-stage-loads the loads of each first stage
+follow, with their cost in t_r, and the script exits 1 when one drives
+anything but its own second stage. --first-stage-loads list gives the same
+report without failing.
 """
 
 import argparse
@@ -32,12 +35,12 @@ THIRD_STAGE = "gen_third.stage3"
 # fraction of a clock's frequency. A request or acknowledge edge waits for the
 # opposite edge to pass a synchronizer and the other side, so two edges are
 # at least three pclk cycles apart. rst_n and presetn stay low for at least
-# 64 clk and 8 pclk cycles.
+# 64 clk and 8 pclk cycles. A source that is the last stage of another
+# synchronizer, such as the core reset state taken into pclk, changes no
+# more often than that synchronizer's own source.
 EDGE_RATES = {
     "u_apb.request": ("pclk", 1 / 3),
     "u_apb.acknowledge": ("pclk", 1 / 3),
-    "u_core_reset.stage2": ("clk", 1 / 32),
-    "u_core_reset.gen_third.stage3": ("clk", 1 / 32),
     "rst_n": ("clk", 1 / 32),
     "presetn": ("pclk", 1 / 4),
 }
@@ -47,13 +50,13 @@ def label(signoff):
     return "-".join(signoff.parts[-2:])
 
 
-def run(signoff, mode, corner, work, threads):
+def run(signoff, mode, corner, work, threads, load_costs):
     stem = work / f"{mode}_{corner}"
     table = stem.with_suffix(".tsv")
     table.unlink(missing_ok=True)
     env = dict(os.environ, SYNC_SIGNOFF=str(signoff.resolve()), SYNC_MODE=mode, SYNC_CORNER=corner,
                SYNC_OUT=str(table.resolve()), SYNC_REPORT=str(stem.with_suffix(".rpt").resolve()),
-               SYNC_THIRD_STAGE=THIRD_STAGE)
+               SYNC_THIRD_STAGE=THIRD_STAGE, SYNC_LOAD_COSTS="1" if load_costs else "0")
     script = Path(__file__).resolve().parent / "sync_resolution.tcl"
     with open(stem.with_suffix(".log"), "w") as log:
         status = subprocess.run([os.environ.get("OPENROAD", "openroad"), "-no_splash", "-no_init", "-threads",
@@ -62,15 +65,19 @@ def run(signoff, mode, corner, work, threads):
     return status, table
 
 
-def read(table):
+def read(table, load_costs):
     rows = [line.split("\t") for line in table.read_text().splitlines()] if table.exists() else []
     if not rows or rows[-1] != ["done"]:
         return None
     clocks = {}
     syncs = {}
     thirds = {}
+    searches = {}
+    candidates = {}
+    named = {}
     without = {}
     first_loads = {}
+    costs = {}
     for row in rows:
         if row[0] == "clock":
             clocks[row[1]] = float(row[2])
@@ -85,6 +92,16 @@ def read(table):
             launch, q, d, latency, setup, required, slack = map(float, row[4:11])
             thirds[first] = dict(launcher=second, third=third, launch=launch, q=q, d=d, latency=latency,
                                  setup=setup, required=required, slack=slack)
+        elif row[0] == "third_search":
+            first, second, reset, reached, sample = row[1:6]
+            searches[first] = dict(second=second, reset=[cell for cell in reset.split(",") if cell],
+                                   reached=int(reached), sample=[cell for cell in sample.split(",") if cell])
+        elif row[0] == "third_candidate":
+            candidates.setdefault(row[1], []).append(row[2])
+        elif row[0] == "named_third":
+            named[row[1]] = row[2]
+        elif row[0] == "load_cost":
+            costs[(row[1], row[2])] = (None if row[3] == "-" else float(row[3]), row[4])
         elif row[0] == "without":
             without[(row[1], row[2])] = float(row[3])
         elif row[0] == "first_stage":
@@ -96,13 +113,21 @@ def read(table):
         elif row[0] == "first_load":
             first_loads[row[1]]["loads"].append(dict(pin=row[2], master=row[3],
                                                      via=row[4].split(",") if len(row) > 4 and row[4] else []))
+    for (first, pin), (cost, note) in costs.items():
+        for load in first_loads[first]["loads"]:
+            if load["pin"] == pin:
+                load.update(cost=cost, note=note)
     for first, sync in syncs.items():
-        if not derive(sync, first, clocks[sync["capture"]], without):
+        if first not in searches or not derive(sync, first, clocks[sync["capture"]], without):
+            return None
+        if load_costs and any("cost" not in load for load in first_loads.get(first, {}).get("loads", [])
+                              if load["pin"] != f"{sync['second']}/D"):
             return None
     for first, third in thirds.items():
         if first not in syncs or not derive(third, third["launcher"], clocks[syncs[first]["capture"]], without):
             return None
-    return {"clocks": clocks, "syncs": syncs, "thirds": thirds, "first_loads": first_loads}
+    return {"clocks": clocks, "syncs": syncs, "thirds": thirds, "searches": searches, "candidates": candidates,
+            "named": named, "first_loads": first_loads}
 
 
 # splits the slack of one stage-to-stage path, launched by the register
@@ -122,16 +147,34 @@ def name(first):
     return first.split("$")[0].removesuffix(".stage1")
 
 
+def register(cell):
+    return cell.split("$")[0]
+
+
 # The stage-to-stage paths of each synchronizer, first to second and, for the
 # synchronizers named as three-flop, second to third. A named synchronizer
-# without its third flop fails, and so does a third flop that is not named.
+# without its third flop fails, and so does a third flop that is not named,
+# a second stage that several flops could follow as the third, and a search
+# that misses the flop that the RTL names as the third stage.
 def stage_paths(data, three_flop):
     paths = {}
     problems = []
     for first, sync in data["syncs"].items():
         third = data["thirds"].get(first)
-        if name(first) in three_flop and third is None:
-            problems.append(f"{name(first)} has no third flop {name(first)}.{THIRD_STAGE} fed by {sync['second']}")
+        search = data["searches"][first]
+        candidates = data["candidates"].get(first, [])
+        named = data["named"].get(first)
+        if len(candidates) > 1:
+            problems.append(f"{name(first)} has {len(candidates)} flops that could be its third: "
+                            f"{', '.join(candidates)}")
+        elif named is not None and (third is None or third["third"] != named):
+            problems.append(f"{name(first)} has the third flop {named} by name, but the search finds "
+                            f"{third['third'] if third else 'none'}")
+        elif name(first) in three_flop and third is None:
+            sample = f" (such as {', '.join(search['sample'])})" if search["sample"] else ""
+            problems.append(f"{name(first)} has no third flop: of the {search['reached']} registers on "
+                            f"{sync['capture']} whose D {search['second']} reaches, none takes its D from it and the "
+                            f"reset ({', '.join(search['reset']) or 'none'}) alone{sample}")
         elif third is not None and name(first) not in three_flop:
             problems.append(f"{name(first)} has a third flop, {third['third']}, but is not named as three-flop")
         paths[first] = [sync] if third is None else [sync, third]
@@ -139,6 +182,20 @@ def stage_paths(data, three_flop):
     if missing:
         problems.append(f"no synchronizer {', '.join(sorted(missing))} found")
     return paths, problems
+
+
+# edge rate of a crossing source, directly or through the synchronizer whose
+# last stage it is
+def edge_rate(source, data):
+    outputs = {}
+    for first, sync in data["syncs"].items():
+        third = data["thirds"].get(first)
+        outputs[register(third["third"] if third else sync["second"])] = sync["source"]
+    seen = set()
+    while source not in EDGE_RATES and source in outputs and source not in seen:
+        seen.add(source)
+        source = outputs[source]
+    return EDGE_RATES.get(source)
 
 
 # A first stage may drive its own second stage's D, through buffers,
@@ -163,12 +220,14 @@ def first_stage_problems(first, stage):
     return problems
 
 
-def first_stage_report(signoffs, corners, found):
+def first_stage_report(signoffs, corners, found, check):
     print("\nLoads of the first stages: each pin that the first stage's output reaches through buffers and")
     print("inverters (and through the second stage's reset logic), the capacitance of its output net in fF")
     print("and its clock to output in ps. A first stage may drive only its second stage's D and, as the scan")
-    print("path, that stage's SI.")
+    print("path, that stage's SI. The cost of a load is the t_r, in ps, that the first stage gains when the")
+    print("load and the wire that leads to it alone are taken off its net in the parasitics.")
     failed = {}
+    notes = []
     for signoff in signoffs:
         for corner in corners:
             stages = found[(signoff, corner)]["first_loads"]
@@ -184,22 +243,32 @@ def first_stage_report(signoffs, corners, found):
                               f"{stage['total_cap']:.2f}", f"{stage['clock_to_output']:.1f}"] if index == 0
                              else ["", "", "", "", "", ""])
                     through = ", ".join(step.removesuffix(":logic") for step in load["via"]) or "-"
-                    rows.append(cells + [load["pin"], load["master"], through])
+                    cost = "" if "note" not in load else "shared" if load["cost"] is None else f"{load['cost']:.1f}"
+                    if cost == "shared":
+                        notes.append(f"{load['pin']} on {signoff} at {corner} has no cost of its own: {load['note']}")
+                    rows.append(cells + [load["pin"], load["master"], through, cost])
             print(f"\n{signoff}, {corner}:\n")
             if not rows:
                 print("no first stage found")
                 failed[(signoff, "")] = ["no first stage found"]
                 continue
             print(table(["synchronizer", "output net", "pin cap", "wire cap", "net cap", "clock to output", "load",
-                         "cell", "through"], rows))
+                         "cell", "through", "cost"], rows))
     print()
+    for note in notes:
+        print(note)
+    if notes:
+        print()
     for (signoff, first), problems in failed.items():
-        if problems:
+        if not check:
+            print(f"LIST first stage loads: {name(first) or '-'} on {signoff}: "
+                  f"{'; '.join(problems) or 'its second stage only'}")
+        elif problems:
             print(f"FAIL first stage drives its second stage only: {name(first) or '-'} on {signoff}: "
                   f"{'; '.join(problems)}")
         else:
             print(f"PASS first stage drives its second stage only: {name(first)} on {signoff}")
-    return any(failed.values())
+    return check and any(failed.values())
 
 
 def declared_sources(config):
@@ -259,9 +328,9 @@ def main():
     parser.add_argument("--target", type=float, default=1e9, help="MTBF of one block, years")
     parser.add_argument("--three-flop", nargs="+", default=[], metavar="SYNCHRONIZER",
                         help="synchronizers with a third flop, which every layout must have")
-    parser.add_argument("--first-stage-loads", action="store_true",
-                        help="report the loads of every first stage, and exit 1 where one drives more than its "
-                             "second stage")
+    parser.add_argument("--first-stage-loads", nargs="?", const="check", choices=["check", "list"],
+                        help="report the loads of every first stage and their cost in t_r, and with check (the "
+                             "default) exit 1 where one drives more than its second stage")
     args = parser.parse_args()
 
     found = {}
@@ -269,21 +338,29 @@ def main():
         work = args.work / label(signoff)
         work.mkdir(parents=True, exist_ok=True)
         for corner in args.corners:
-            status, path = run(signoff, args.mode, corner, work, args.threads)
-            data = read(path)
+            status, path = run(signoff, args.mode, corner, work, args.threads, args.first_stage_loads is not None)
+            data = read(path, args.first_stage_loads is not None)
             if status != 0 or data is None or not data["syncs"]:
                 print(f"sync_resolution: the {corner} session of {signoff} failed (exit {status}), see "
                       f"{path.with_suffix('.log')}", file=sys.stderr)
                 return 1
             found[(signoff, corner)] = data
 
-    # every run must find the same synchronizers, those of the crossing tables
+    # every run must find the same synchronizers, those of the crossing tables,
+    # and every corner of a layout the same third flops
     stages = {key: sorted(data["syncs"]) for key, data in found.items()}
     first_key = next(iter(stages))
     for key, names in stages.items():
         if names != stages[first_key]:
             print(f"sync_resolution: {key[0]} {key[1]} finds {names}, {first_key[0]} {first_key[1]} finds "
                   f"{stages[first_key]}", file=sys.stderr)
+            return 1
+    for (signoff, corner), data in found.items():
+        thirds = {first: third["third"] for first, third in data["thirds"].items()}
+        reference = {first: third["third"] for first, third in found[(signoff, args.corners[0])]["thirds"].items()}
+        if thirds != reference:
+            print(f"sync_resolution: {signoff} finds the third flops {thirds} at {corner} and {reference} at "
+                  f"{args.corners[0]}", file=sys.stderr)
             return 1
     sources = {sync["source"] for sync in found[first_key]["syncs"].values()}
     declared = declared_sources(args.config)
@@ -292,16 +369,18 @@ def main():
               f"synchronizer found, and synchronizers from {sorted(sources - declared) or 'nothing'} that it "
               f"does not name", file=sys.stderr)
         return 1
-    unbounded = sources - EDGE_RATES.keys()
-    if unbounded:
-        print(f"sync_resolution: no edge rate for {sorted(unbounded)}", file=sys.stderr)
-        return 1
     paths = {}
     for key, data in found.items():
         paths[key], problems = stage_paths(data, args.three_flop)
         for problem in problems:
             print(f"sync_resolution: {key[0]} {key[1]}: {problem}", file=sys.stderr)
         if problems:
+            return 1
+    for key, data in found.items():
+        unbounded = sorted(sync["source"] for sync in data["syncs"].values()
+                           if edge_rate(sync["source"], data) is None)
+        if unbounded:
+            print(f"sync_resolution: {key[0]} {key[1]}: no edge rate for {unbounded}", file=sys.stderr)
             return 1
 
     def resolved_time(key, first):
@@ -313,7 +392,14 @@ def main():
     print("reconvergence credit. The last column leaves out the uncertainty and the derates.")
     if args.three_flop:
         print("A three-flop synchronizer has a second row for its stage2 to stage3 path, and its t_r in the")
-        print("later tables is the sum of both rows, t_r1 + t_r2.")
+        print("later tables is the sum of both rows, t_r1 + t_r2. Its third flop is the register whose D comes")
+        print("from stage2 and the reset alone:\n")
+        rows = []
+        for signoff in args.signoff:
+            thirds = found[(signoff, args.corners[0])]["thirds"]
+            rows += [[label(signoff), name(first), register(thirds[first]["third"])] for first in firsts
+                     if first in thirds]
+        print(table(["layout", "synchronizer", "third flop"], rows))
     for signoff in args.signoff:
         for corner in args.corners:
             data = found[(signoff, corner)]
@@ -348,7 +434,7 @@ def main():
         for first in firsts:
             sync = data["syncs"][first]
             f_clock = 1e12 / data["clocks"][sync["capture"]]
-            rate_clock, fraction = EDGE_RATES[sync["source"]]
+            rate_clock, fraction = edge_rate(sync["source"], data)
             f_data = fraction * 1e12 / data["clocks"][rate_clock]
             resolved = resolved_time((signoff, corner), first)
             entries.append((resolved, f_clock, f_data))
@@ -361,7 +447,9 @@ def main():
         print(f"\n{signoff}:\n")
         print(table(["synchronizer", "f_clk MHz", "f_data MHz", "t_r ps"] + [f"tau {t:g} ps" for t in args.tau]
                     + ["tau limit ps"], rows))
-    if args.first_stage_loads and first_stage_report(args.signoff, args.corners, found):
+    if args.first_stage_loads is None:
+        return 0
+    if first_stage_report(args.signoff, args.corners, found, args.first_stage_loads == "check"):
         print("sync_resolution: a first stage drives more than its second stage, see the FAIL lines",
               file=sys.stderr)
         return 1

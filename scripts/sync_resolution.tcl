@@ -140,39 +140,71 @@ foreach name [lsort [dict keys $crossing]] {
 row first_stages [dict size $first_stages]
 
 # third stages
-# The third flop of a synchronizer sits beside its first stage under the
-# name that SYNC_THIRD_STAGE gives. The reset synchronizer's second stage
-# also drives the reset itself, so the third flop is found by name, and it
-# must take its data from the second stage.
+# Spare flops keep their names when an ECO makes them third stages, so the
+# third flop is found by its connections: a register on the capture clock
+# whose D the second stage reaches through gates alone, and whose D cone
+# holds the second stage and otherwise only the synchronizer's reset. The
+# reset is what the second stage's own D cone holds besides the first stage.
+# SI pins are left out, so the next flop on the scan chain does not count.
+proc register_sources {pin} {
+  set found {}
+  foreach start [get_fanin -to $pin -startpoints_only -flat -trace_arcs enabled] {
+    if {[$start is_top_level_port]} {
+      lappend found [get_full_name $start]
+    } else {
+      lappend found [get_full_name [get_cells -of_objects $start]]
+    }
+  }
+  lsort -unique $found
+}
+
+proc on_clock {cell capture} {
+  expr {$capture in [lmap clock [get_property [dict get $::registers $cell] clocks] { get_full_name $clock }]}
+}
+
 set third_stages [dict create]
 dict for {first stage} $first_stages {
   lassign $stage second capture
-  regsub {\.stage1(\$.*)?$} $first {} base
+  set second_cell [get_full_name [get_cells -of_objects [get_pins $second]]]
+  set reset [lsearch -all -inline -exact -not [register_sources [get_pins $second]] $first]
+  set reached {}
   set thirds {}
+  set outputs [get_pins -of_objects [get_cells $second_cell] -filter "direction==output"]
+  foreach end [get_fanout -from $outputs -endpoints_only -flat -trace_arcs enabled] {
+    if {[$end is_top_level_port] || [get_property $end lib_pin_name] ne "D"} {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $end]]
+    if {$cell eq $second_cell || ![dict exists $registers $cell] || ![on_clock $cell $capture]} {
+      continue
+    }
+    lappend reached $cell
+    set sources [register_sources $end]
+    set others {}
+    foreach source $sources {
+      if {$source ne $second_cell && $source ni $reset} {
+        lappend others $source
+      }
+    }
+    if {$second_cell in $sources && ![llength $others]} {
+      lappend thirds [list $cell [get_full_name $end]]
+    }
+  }
+  row third_search $first $second_cell [join $reset ,] [llength $reached] [join [lrange [lsort $reached] 0 2] ,]
+  foreach third $thirds {
+    row third_candidate $first [lindex $third 0]
+  }
+  if {[llength $thirds] == 1} {
+    dict set third_stages $first [list $second_cell [lindex $thirds 0 1]]
+  }
+
+  # the flop that the RTL names as the third stage, for a check of the search
+  regsub {\.stage1(\$.*)?$} $first {} base
   foreach cell [dict keys $registers] {
     if {[regsub {\$.*$} $cell {}] eq "$base.$::env(SYNC_THIRD_STAGE)"} {
-      lappend thirds $cell
+      row named_third $first $cell
     }
   }
-  if {[llength $thirds] == 0} {
-    continue
-  }
-  if {[llength $thirds] > 1} {
-    error "several third stages for $first: $thirds"
-  }
-  set third [lindex $thirds 0]
-  set second_cell [get_full_name [get_cells -of_objects [get_pins $second]]]
-  set ends {}
-  foreach end [sta::find_timing_paths -from [get_cells $second_cell] -to [get_cells $third] -path_delay max \
-                 -group_path_count 10 -endpoint_path_count 1] {
-    if {![scan_pin [$end pin]] && [clock_name [$end target_clk]] eq $capture} {
-      lappend ends [get_full_name [$end pin]]
-    }
-  }
-  if {[llength $ends] != 1} {
-    error "$third takes no data from $second_cell on $capture"
-  }
-  dict set third_stages $first [list $second_cell [lindex $ends 0]]
 }
 row third_stages [dict size $third_stages]
 foreach clock [all_clocks] {
@@ -225,10 +257,17 @@ dict for {first stage} $third_stages {
 set pass_through {^(BUF|HB|INV|CKINV|CKBUF)}
 set logic_depth 4
 
+set first_loads [dict create]
+
+proc load_row {first pin master via} {
+  row first_load $first $pin $master [join $via ,]
+  dict lappend ::first_loads $first [list $pin $via]
+}
+
 proc fanout_ends {net first via depth} {
   foreach port [get_ports -quiet -of_objects $net] {
     if {[get_property $port direction] eq "output"} {
-      row first_load $first [get_full_name $port] port [join $via ,]
+      load_row $first [get_full_name $port] port $via
     }
   }
   foreach pin [get_pins -quiet -of_objects $net] {
@@ -243,7 +282,7 @@ proc fanout_ends {net first via depth} {
     set logic [expr {!$buffer && [regexp {_ASAP7_} $master] && ![regexp {^(DFF|DHL|DLL|SDF|ICG)} $master]}]
     if {[dict exists $::registers $cell_name] || ![llength $outputs] || !($buffer || $logic)
         || (!$buffer && $depth >= $::logic_depth)} {
-      row first_load $first [get_full_name $pin] $master [join $via ,]
+      load_row $first [get_full_name $pin] $master $via
       continue
     }
     set step [expr {$buffer ? "$cell_name" : "$cell_name:logic"}]
@@ -297,6 +336,296 @@ dict for {first second_name} $named_firsts {
     [format %.3f [expr {[$net capacitance $scene max] * 1e15}]] \
     [format %.2f [get_property $clock_pin arrival_max_rise]] [format %.2f $arrival]
   fanout_ends $net $first {} 0
+}
+
+# cost of the first-stage loads
+# Each load but the second stage's D is cut from the first stage's output net
+# in the parasitics, together with the wire that leads to it alone, and the
+# stage1 to stage2 path is timed again. The rise in its slack is the load's
+# cost in t_r. A load behind a cell that also leads to the D is not cut. The
+# net's extracted parasitics are read back after each cut.
+proc words {line} {
+  regexp -all -inline {\S+} $line
+}
+
+proc spef_name {token map} {
+  expr {[dict exists $map $token] ? [dict get $map $token] : [string map {\\ {}} $token]}
+}
+
+# the bytes before the first net, the name map and the lines of each net named
+proc spef_read {spef names} {
+  set file [open $spef]
+  set map [dict create]
+  set nets [dict create]
+  set header 0
+  set delimiter :
+  set section ""
+  set net ""
+  while {1} {
+    if {$section ne "nets"} {
+      set offset [tell $file]
+    }
+    if {[gets $file line] < 0} {
+      break
+    }
+    if {$net ne ""} {
+      dict lappend nets $net $line
+      if {[string trim $line] eq "*END"} {
+        set net ""
+      }
+      continue
+    }
+    if {[string match {\*D_NET *} $line]} {
+      if {$section ne "nets"} {
+        set header $offset
+        set section nets
+      }
+      set name [spef_name [lindex [words $line] 1] $map]
+      if {$name in $names} {
+        set net $name
+        dict set nets $net [list $line]
+      }
+      continue
+    }
+    if {$section eq "nets"} {
+      continue
+    }
+    if {[regexp {^\*[A-Z_]+} $line keyword]} {
+      set section $keyword
+      if {$keyword eq "*DELIMITER"} {
+        set delimiter [lindex $line 1]
+      }
+    } elseif {$section eq "*NAME_MAP" && [regexp {^(\*[0-9]+) (.*)$} $line -> token name]} {
+      dict set map $token [string map {\\ {}} $name]
+    }
+  }
+  close $file
+  list $header $map $delimiter $nets
+}
+
+proc spef_node_name {node map delimiter} {
+  set split [string last $delimiter $node]
+  if {$split < 0} {
+    return [spef_name $node $map]
+  }
+  return "[spef_name [string range $node 0 [expr {$split - 1}]] $map]/[string range $node [expr {$split + 1}] end]"
+}
+
+# The net's lines without the pin cut and without the nodes and resistors
+# that lead to it alone. Nodes that no resistor reaches from the driver stay.
+proc spef_cut {lines cut map delimiter} {
+  set token [lindex [words [lindex $lines 0]] 1]
+  set connections {}
+  set caps {}
+  set resistors {}
+  set section ""
+  foreach line [lrange $lines 1 end] {
+    set fields [words $line]
+    if {[lindex $fields 0] in {*CONN *CAP *RES *END}} {
+      set section [lindex $fields 0]
+    } elseif {$section eq "*CONN" && [llength $fields] >= 3} {
+      lappend connections $fields
+    } elseif {$section eq "*CAP" && [llength $fields] >= 3} {
+      lappend caps [lrange $fields 1 end]
+    } elseif {$section eq "*RES" && [llength $fields] == 4} {
+      lappend resistors [lrange $fields 1 end]
+    }
+  }
+
+  # the net's own nodes, the pin cut and the driver
+  set own [dict create]
+  set cut_node ""
+  set driver ""
+  set pins {}
+  foreach connection $connections {
+    lassign $connection kind node direction
+    dict set own $node 1
+    if {[spef_node_name $node $map $delimiter] eq $cut} {
+      set cut_node $node
+    } elseif {($kind eq "*I" && $direction eq "O") || ($kind eq "*P" && $direction eq "I")} {
+      set driver $node
+    } else {
+      lappend pins $node
+    }
+  }
+  if {$cut_node eq "" || $driver eq ""} {
+    error "no pin $cut or no driver in the parasitics of [lindex $lines 0]"
+  }
+  foreach resistor $resistors {
+    dict set own [lindex $resistor 0] 1
+    dict set own [lindex $resistor 1] 1
+  }
+  foreach cap $caps {
+    foreach node [lrange $cap 0 end-1] {
+      if {[llength $cap] == 2 || [string first $token$delimiter $node] == 0} {
+        dict set own $node 1
+      }
+    }
+  }
+
+  # resistor tree from the driver, and the nodes on the way to each other pin
+  set next [dict create]
+  foreach resistor $resistors {
+    lassign $resistor from to
+    dict lappend next $from $to
+    dict lappend next $to $from
+  }
+  set parent [dict create $driver ""]
+  set stack [list $driver]
+  while {[llength $stack]} {
+    set node [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[dict exists $next $node]} {
+      foreach to [dict get $next $node] {
+        if {![dict exists $parent $to]} {
+          dict set parent $to $node
+          lappend stack $to
+        }
+      }
+    }
+  }
+  set kept [dict create]
+  foreach pin [concat [list $driver] $pins] {
+    for {set node $pin} {$node ne "" && ![dict exists $kept $node]} {set node [dict get $parent $node]} {
+      dict set kept $node 1
+      if {![dict exists $parent $node]} {
+        break
+      }
+    }
+  }
+  foreach node [dict keys $own] {
+    if {![dict exists $parent $node] && $node ne $cut_node} {
+      dict set kept $node 1
+    }
+  }
+
+  set total 0.0
+  set cap_lines {}
+  foreach cap $caps {
+    set keep 1
+    foreach node [lrange $cap 0 end-1] {
+      if {[dict exists $own $node] && ![dict exists $kept $node]} {
+        set keep 0
+      }
+    }
+    if {$keep} {
+      lappend cap_lines "[expr {[llength $cap_lines] + 1}] [join $cap]"
+      set total [expr {$total + [lindex $cap end]}]
+    }
+  }
+  set resistor_lines {}
+  foreach resistor $resistors {
+    if {[dict exists $kept [lindex $resistor 0]] && [dict exists $kept [lindex $resistor 1]]} {
+      lappend resistor_lines "[expr {[llength $resistor_lines] + 1}] [join $resistor]"
+    }
+  }
+  set out [list "*D_NET $token $total" *CONN]
+  foreach connection $connections {
+    if {[lindex $connection 1] ne $cut_node} {
+      lappend out [join $connection]
+    }
+  }
+  concat $out [list *CAP] $cap_lines [list *RES] $resistor_lines [list *END]
+}
+
+proc spef_apply {spef header lines file} {
+  set in [open $spef]
+  set out [open $file w]
+  fcopy $in $out -size $header
+  close $in
+  puts $out [join $lines \n]
+  close $out
+  read_spef $file
+}
+
+if {[info exists ::env(SYNC_LOAD_COSTS)] && $::env(SYNC_LOAD_COSTS)} {
+  set cuts {}
+  dict for {first loads} $first_loads {
+    if {![dict exists $first_stages $first]} {
+      continue
+    }
+    set data_pin [lindex [dict get $first_stages $first] 0]
+    set net [get_nets -of_objects [get_pins -of_objects [get_cells $first] -filter "direction==output"]]
+    set data_start ""
+    foreach load $loads {
+      lassign $load pin via
+      if {$pin eq $data_pin} {
+        set data_start [lindex [split [lindex $via 0] :] 0]
+      }
+    }
+    foreach load $loads {
+      lassign $load pin via
+      set start [lindex [split [lindex $via 0] :] 0]
+      if {$pin eq $data_pin} {
+        continue
+      } elseif {$start eq ""} {
+        lappend cuts [list $first $pin [get_full_name $net] $pin]
+      } elseif {$start eq $data_start} {
+        row load_cost $first $pin - "behind $start, which also leads to the second stage's D"
+      } else {
+        foreach net_pin [get_pins -of_objects $net] {
+          if {[$net_pin is_load] && [get_full_name [get_cells -of_objects $net_pin]] eq $start} {
+            lappend cuts [list $first $pin [get_full_name $net] [get_full_name $net_pin]]
+            break
+          }
+        }
+      }
+    }
+  }
+  if {[llength $cuts]} {
+    set spef [dict get $inputs spef]
+    if {[llength $spef] != 1} {
+      error "the load costs need one parasitics file, and the session names [llength $spef]"
+    }
+    set spef [lindex $spef 0]
+    lassign [spef_read $spef [lsort -unique [lmap cut $cuts { lindex $cut 2 }]]] header map delimiter nets
+    set cut_spef [file join [file dirname $::env(SYNC_OUT)] [file rootname [file tail $::env(SYNC_OUT)]]_cut.spef]
+
+    # Reading parasitics times the whole block again, so each round cuts one
+    # load from every first stage that has one left.
+    set before [dict create]
+    dict for {first stage} $first_stages {
+      dict set before $first [[stage_path $first [lindex $stage 0]] slack]
+    }
+    while {[llength $cuts]} {
+      set round {}
+      set later {}
+      foreach cut $cuts {
+        if {[lsearch -exact -index 2 $round [lindex $cut 2]] < 0} {
+          lappend round $cut
+        } else {
+          lappend later $cut
+        }
+      }
+      set lines {}
+      foreach cut $round {
+        lassign $cut first pin net cut_pin
+        if {![dict exists $nets $net]} {
+          error "$spef has no parasitics for $net"
+        }
+        lappend lines {*}[spef_cut [dict get $nets $net] $cut_pin $map $delimiter]
+      }
+      spef_apply $spef $header $lines $cut_spef
+      foreach cut $round {
+        lassign $cut first pin net cut_pin
+        set after [[stage_path $first [lindex [dict get $first_stages $first] 0]] slack]
+        row load_cost $first $pin [ps [expr {$after - [dict get $before $first]}]] $cut_pin
+      }
+      set lines {}
+      foreach cut $round {
+        lappend lines {*}[dict get $nets [lindex $cut 2]]
+      }
+      spef_apply $spef $header $lines $cut_spef
+      set cuts $later
+    }
+    file delete $cut_spef
+    dict for {first stage} $first_stages {
+      set restored [[stage_path $first [lindex $stage 0]] slack]
+      if {abs($restored - [dict get $before $first]) > 1e-15} {
+        error "the slack of $first is [ps $restored] after its net was read back, [ps [dict get $before $first]] before"
+      }
+    }
+  }
 }
 
 # The same paths without the setup uncertainty, and then also without the
