@@ -56,10 +56,14 @@ signoff-eco2: eco2-synth
 	$(MAKE) --no-print-directory eco2-handoff || status=1; \
 	exit $$status
 
-# slack before and after the change at the endpoints that it reaches
+# Slack before and after the change on the paths from both stage 2 flops and
+# from the spare flops that became the third stages
+ECO2_THIRD_STAGES ?= spare_regs_flop_0 spare_area17_flop_0
+
 eco2-endpoints:
 	mkdir -p $(ECO2_DIR)/endpoints
-	scripts/eco_endpoints.py $(ECO_SIGNOFF) $(ECO2_SIGNOFF) --work $(ECO2_DIR)/endpoints > $(ECO2_DIR)/endpoints.rst
+	scripts/eco_endpoints.py $(ECO_SIGNOFF) $(ECO2_SIGNOFF) --work $(ECO2_DIR)/endpoints \
+	  --from 'u_apb.u_request_sync.stage2*' 'u_core_reset.stage2*' $(ECO2_THIRD_STAGES) > $(ECO2_DIR)/endpoints.rst
 	cat $(ECO2_DIR)/endpoints.rst
 
 # The views of release 1.1, with a GDS that gives the same bytes on every

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Slack before and after the falloff range change at the endpoints that it reaches.
+"""Slack before and after the falloff range change at the endpoints that it reaches,
+or before and after an ECO on the paths from the instances named with --from.
 
   scripts/eco_endpoints.py BEFORE_SIGNOFF AFTER_SIGNOFF --work build/eco-endpoints
+  scripts/eco_endpoints.py BEFORE AFTER --work build/eco2/endpoints --from 'u_core_reset.stage2*' spare_area17_flop_0
 
 Each of the two whole sign-off runs is timed again, a session per mode and
 corner, on its own layout, parasitics and constraints.
@@ -18,13 +20,13 @@ from path_report import table
 SESSIONS = [("func", "SS"), ("func", "TT"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 
 
-def run_session(signoff, mode, corner, work):
+def run_session(signoff, mode, corner, work, starts=()):
     script = Path(__file__).resolve().parent / "eco_endpoints.tcl"
     out = work / f"{signoff.name}_{mode}_{corner}.tsv"
     log = out.with_suffix(".log")
     out.unlink(missing_ok=True)
     environment = dict(os.environ, ENDPOINTS_SIGNOFF=str(signoff), ENDPOINTS_MODE=mode,
-                       ENDPOINTS_CORNER=corner, ENDPOINTS_OUT=str(out))
+                       ENDPOINTS_CORNER=corner, ENDPOINTS_OUT=str(out), ENDPOINTS_FROM=" ".join(starts))
     command = [os.environ.get("OPENROAD", "openroad"), "-no_splash", "-no_init", "-threads", "2",
                "-exit", str(script)]
     with open(log, "w") as output:
@@ -37,12 +39,13 @@ def run_session(signoff, mode, corner, work):
     rows = {}
     for line in lines[:-1]:
         pin, setup, hold, start = line.split("\t")
-        rows[pin.replace("\\", "")] = (float(setup), float(hold), start)
+        rows[pin.replace("\\", "")] = (None if setup == "-" else float(setup), None if hold == "-" else float(hold),
+                                         start)
     return rows
 
 
 def ps(value):
-    return f"{value * 1000:+.1f}"
+    return "no path" if value is None else f"{value * 1000:+.1f}"
 
 
 def main():
@@ -50,6 +53,7 @@ def main():
     parser.add_argument("before", type=Path)
     parser.add_argument("after", type=Path)
     parser.add_argument("--work", type=Path, default=Path("build/eco-endpoints"))
+    parser.add_argument("--from", dest="starts", nargs="+", default=[], metavar="INSTANCE")
     args = parser.parse_args()
     work = args.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
@@ -57,8 +61,20 @@ def main():
     results = {}
     for label, folder in (("before", args.before.resolve()), ("after", args.after.resolve())):
         for mode, corner in SESSIONS:
-            results[(label, mode, corner)] = run_session(folder, mode, corner, work)
+            results[(label, mode, corner)] = run_session(folder, mode, corner, work, args.starts)
             print(f"{label} {mode} {corner}: done", file=sys.stderr)
+
+    if args.starts:
+        rows = []
+        for mode, corner in SESSIONS:
+            for start in args.starts:
+                cells = [mode, corner, start]
+                for label in ("before", "after"):
+                    setup, hold, _ = results[(label, mode, corner)][start.replace("\\", "")]
+                    cells += [ps(setup), ps(hold)]
+                rows.append(cells)
+        print(table(["mode", "corner", "from", "setup before", "hold before", "setup after", "hold after"], rows))
+        return
 
     # worst over the table's clock gates, and the error register
     groups = {"error register D": lambda pin: pin.startswith("u_regs.cfg_error"),

@@ -1,5 +1,6 @@
-# Slack at the endpoints that the falloff range change reaches, timed on a
-# sign-off's own inputs for one mode and corner
+# Slack at the endpoints that the falloff range change reaches, or of the
+# paths from the instances that ENDPOINTS_FROM names, timed on a sign-off's
+# own inputs for one mode and corner
 
 set signoff [file normalize $::env(ENDPOINTS_SIGNOFF)]
 set mode $::env(ENDPOINTS_MODE)
@@ -53,6 +54,35 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_gated_clk_checks_enabled 1
 read_spef $input(spef)
 set_cmd_units -time ns
+
+# Paths from each named instance: the worst setup and hold slack over all
+# its paths
+if {[info exists ::env(ENDPOINTS_FROM)] && $::env(ENDPOINTS_FROM) ne ""} {
+  foreach name $::env(ENDPOINTS_FROM) {
+    set cells [get_cells $name]
+    if {[llength $cells] != 1} {
+      error "[llength $cells] instances match $name"
+    }
+    set worst {}
+    foreach delay {max min} {
+      set slack "-"
+      foreach end [find_timing_paths -from $cells -path_delay $delay -group_path_count 1] {
+        if {![$end is_unconstrained]} {
+          set value [expr {[$end slack] * 1e9}]
+          if {$slack eq "-" || $value < $slack} {
+            set slack $value
+          }
+        }
+      }
+      lappend worst $slack
+    }
+    lassign $worst setup hold
+    puts $out [join [list $name $setup $hold -] \t]
+  }
+  puts $out "end"
+  close $out
+  return
+}
 
 # the error register and every table entry's clock gate enable
 set pins [list {u_regs.cfg_error$_SDFF_PP0_/D}]
