@@ -334,3 +334,65 @@ box 55,432.0 um2), the fit of four banks and two channels in each 113.4 um
 leg, the grid, whose M9 first strap centres (7.56 and 18.36 um) and 21.6 um
 pitch are unchanged since the core side shrinks by exactly one pitch, and
 the port budgets, which do not depend on the outline.
+
+Review of release 1.2
+---------------------
+
+Release 1.2 (level ``wrp_eco2``) makes release 2.1's synchronizer change
+on release 1.1's routed database with spare cells and new wiring on M1 to
+M5. The plan was read at its limits, errors and mode changes and against
+the budgets, by working the change through release 1.1's spare cells, its
+sign-off configuration, the MTBF script and the measured resolution times
+of release 2.1. T1 to T4 came from that reading. E1 to E4 were found in
+the release's own ECO runs (run 043).
+
+====  ==========================================  ========  ===============================================  ===============================================
+id    failing case                                severity  fix                                              covered by
+====  ==========================================  ========  ===============================================  ===============================================
+T1    The MTBF script finds a third stage only    serious   The script finds a third stage by connectivity   ``make eco2-sync-report`` on 1.2's layout, and
+      by the name ``gen_third.stage3``, and the             (the flop whose ``D`` comes from stage 2,        ``make eco2-sync-fails``, which fails the
+      spares keep their names. With three flops             through the reset gating) and fails where none   script on 1.1's layout asked for three flops
+      asked for it stops, and without it times              is found. ``wrp_eco2.toml`` names the new
+      two stages and gives about 0.64 years.                ``pclk`` crossing source by its instance name.
+      The new ``pclk`` crossing source is a
+      spare too.
+T2    The plan took t_r as the period less        minor     The budget is the setup slack, with t_r2 of at   the t_r table of ``make eco2-sync-report``,
+      clock to output, setup and wire (about                least 450 ps at SS for each third flop. The      and the ECO log's table of candidates
+      750 ps). The integration notes define it              ECO script tries every free spare flop within
+      as setup slack at SS, which also gives up             80 um of stage 2 with its nearest gate and
+      the uncertainty, the derates and the                  keeps the one with the most slack at SS, clock
+      skew.                                                 arrival included.
+T3    Moving a far scan load from stage 1 to      minor     1.1's chain order stays. The first-stage loads   ``make eco2-first-stage-loads`` on 1.1 and 1.2
+      stage 2 keeps t_r1 + t_r2 and adds scan               are reported on both layouts with their cost
+      links that must meet hold at FF.                      in t_r.
+T4    Release 1.1 used all six NAND2s of the      minor     The reset's function is a NOR2 of both stages'   the ECO log's list of spares used, and hold
+      register file's spare group, and an x1                ``QN`` and an inverter, from the group nearest   and slew on the reset tree in the sign-off
+      spare would replace the reset tree's                  the root, feeding 1.1's root inverter, which
+      root driver.                                          keeps its size.
+E1    A net that gains a pin is routed again by   serious   The third flop's reset comes from the reset      run 043; the sign-off's ``frozen`` check, and
+      the incremental global route, which took              tree's net nearest the request's stage 2 that    the script stops (FLW-0742) before joining a
+      the M6 and M7 wire off ``net4360``, the               has the reset's polarity and no wire above M5.   net with wire above M5
+      reset leaf at the request's stage 2.                  No net with wire above M5 takes a new pin.
+E2    The ``pclk`` side's first stage must leave  serious   A pin that leaves a net takes with it only the   run 043; the script stops if a cut would remove
+      ``net6209``, a reset leaf whose wire to it            branch of wire that served it alone (6 of 131    wire above M5 (FLW-0735), and the ``frozen``
+      runs over M6 and M7. Routing the net                  items, on M2 to M5). The rest of the net keeps   check
+      again would move wire above M5.                       its wire as routed.
+E3    The scan flop's ``D`` pin has an M2         serious   The surgery finds a pin by its shapes on every   run 043; the script stops if any wire is left
+      shape, and the first surgery looked for               layer.                                           on a pin that left its net (FLW-0739)
+      wire on M1 only, so it removed nothing
+      and would have left the old net on the
+      pin.
+E4    Chain 4 runs from the reset's stage 2       serious   The scan input that followed stage 2 through     run 043; ``make check-scan`` on 1.2's layout,
+      through six buffers and inverters of the              the reset tree moves to stage 2's output with    whose nine chains equal 1.1's in order, length
+      reset tree, the root first, to the ``SI``             the same polarity. The script finds it by        and polarity
+      of ``u_coord.pixel[25]``. With the root               connectivity (FLW-0743).
+      taking the new reset, the chain ran
+      through the reset function, and the scan
+      shift check failed on it.
+====  ==========================================  ========  ===============================================  ===============================================
+
+The rest was checked without a fault: the reset's assertion and release
+order, a reset of either domain alone and the minimum reset lengths, the
+bench's APB window, scan shift with the spare flops kept on their chains,
+the ``[frozen]`` layer list and the ``clk`` to ``pclk`` crossing
+constraint.

@@ -18,6 +18,7 @@ of releases 1.0 to 2.1, and 3.0 on the compact outline of the next chip
 grade        level              ``clk``     release  sustained rate       power, one copy (two)
 ===========  =================  ==========  =======  ===================  ==========================
 1.125 GHz    ``wrp``            888.8 ps    1.1      788 Mpixel/s         70.9 mW (141.8 mW)
+1.125 GHz    ``wrp_eco2``       888.8 ps    1.2      786 Mpixel/s         70.9 mW (141.8 mW)
 1.2 GHz      ``wrp_1200``       833.3 ps    2.0      839 Mpixel/s         73.7 mW (147.4 mW)
 1.2 GHz      ``wrp_1200_lp``    833.3 ps    2.1      856 Mpixel/s         47.7 mW (95.5 mW)
 1.2 GHz      ``wrp_1200_        833.3 ps    3.0      856 Mpixel/s         48.0 mW (95.9 mW)
@@ -25,8 +26,8 @@ grade        level              ``clk``     release  sustained rate       power,
 ===========  =================  ==========  =======  ===================  ==========================
 
 The sustained rate is that of the reference frame's 16,384-pixel window
-(23,405, 23,433, 22,957 and 22,957 cycles). Power is the sign-off's
-estimate on the reference workload at TT (runs 023, 031, 037 and 041),
+(23,405, 23,463, 23,433, 22,957 and 22,957 cycles). Power is the sign-off's
+estimate on the reference workload at TT (runs 023, 044, 031, 037 and 041),
 with the SRAMs'
 stated power included; the two instances, one per eye, run the same
 workload, so two copies draw twice that. Release 2.1 gates each SRAM's
@@ -37,12 +38,22 @@ crossings). Release 2.0 stays signed off, but its two-flop synchronizers
 miss the MTBF target at SS, as release 1.1's do.
 
 Both are signed off at SS, 0.63 V, 100 C, with the same port budgets, the
-same ``pclk`` and shift clocks, and the same IR drop bar. A chip should
-take the slower grade unless its pixel clock needs the faster one, or its
-power budget or its MTBF target needs release 2.1, which draws a third
-less than release 1.1 and whose synchronizers meet 1e9 years at SS.
-Release 2.1 keeps 9.5 ps of hold at FF (release 1.1: 9.4 ps). Scan
-patterns, like every view, belong to one release.
+same ``pclk`` and shift clocks, and the same IR drop bar. Release 1.2 is
+release 1.1 with a third flop on its two synchronizers into ``clk``, made
+as a metal-only change, so that it meets 1e9 years at SS as release 2.1
+does. Choose a release as follows:
+
+- A chip already built on release 1.0's or 1.1's base layers takes
+  release 1.2 at a metal respin. Its cells, places, pins, outline, clock
+  tree and wiring above M5 are 1.1's, and its abstract is 1.1's file.
+- A new chip on the 257.04 um box takes release 2.1, which runs at 1.2 GHz
+  and draws a third less than releases 1.1 and 1.2, unless its pixel clock
+  and power budget are content with 1.2.
+- A chip whose floorplan gives the block the compact box takes release 3.0
+  (Compact outline, below).
+
+Release 2.1 keeps 9.5 ps of hold at FF (releases 1.1 and 1.2: 9.4 ps).
+Scan patterns, like every view, belong to one release.
 
 Each release drops into the others' place. Their abstracts have the same
 outline, OVERLAP rectangles, pin names, layers, positions and order, and
@@ -210,20 +221,24 @@ other signals that cross, the address, write data and answer held by the
 APB bridge, stay stable while the synchronized request or acknowledge
 that qualifies them is up, so they need none.
 
-============================  ===================================  ========  ===========  =======
-synchronizer                  signal                               clock     flops, 1.1   flops,
-                                                                             and 2.0      2.1
-============================  ===================================  ========  ===========  =======
+============================  ===================================  ========  ===========  ===========
+synchronizer                  signal                               clock     flops, 1.1   flops, 1.2,
+                                                                             and 2.0      2.1 and 3.0
+============================  ===================================  ========  ===========  ===========
 ``u_apb.u_request_sync``      APB request (``u_apb.request``)      ``clk``   2            3
 ``u_core_reset``              ``rst_n``                            ``clk``   2            3
 ``u_apb.u_acknowledge_sync``  acknowledge (``u_apb.acknowledge``)  ``pclk``  2            2
 ``u_apb.u_core_reset_sync``   core reset state                     ``pclk``  2            2
 ``u_apb_reset``               ``presetn``                          ``pclk``  2            2
-============================  ===================================  ========  ===========  =======
+============================  ===================================  ========  ===========  ===========
 
 The kit has no synchronizer cell, so every stage is the ordinary scan flop
-``SDFHx1_ASAP7_75t_R``. The core reset state is ``u_core_reset.stage2`` in
-releases 1.1 and 2.0 and ``u_core_reset.gen_third.stage3`` in release 2.1.
+``SDFHx1_ASAP7_75t_R`` (the flow made ``u_core_reset.stage2`` an
+``SDFHx3`` in releases 1.0 to 1.2). The core reset state is ``u_core_reset.stage2`` in
+releases 1.1 and 2.0 and ``u_core_reset.gen_third.stage3`` in releases 2.1
+and 3.0. In release 1.2 the third stages are spare flops, which keep their
+names: ``spare_regs_flop_0`` for the request and ``spare_area17_flop_0``
+for ``rst_n``, which is also the core reset state for ``pclk``.
 
 Release 2.1 gives the two synchronizers on ``clk`` a third flop
 (``gen_third.stage3``), because two flops leave the 1.2 GHz block far
@@ -235,6 +250,14 @@ than before. It is formed as ``~stage2 | ~stage3``, so a late ``stage2``
 cannot end the reset early in part of the domain. The ``pclk`` side takes
 the core reset state from ``stage3`` alone and sees both of its edges one
 ``clk`` cycle later. The ``pclk`` synchronizers keep two flops.
+
+Release 1.2 makes the same change on release 1.1's layout with spare
+cells. Its third flops are the free spare flops that gave the most setup
+slack from stage 2 at SS, clock arrival included. The request's takes its
+``D`` from a spare NOR2 of stage 2's ``QN`` and the core reset. The
+reset's takes its ``D`` through a spare inverter, and a spare NOR2 of both
+stages' ``QN`` and a spare inverter drive the reset tree's root inverter,
+which keeps its size. The behaviour is release 2.1's.
 
 Resolution time
 ~~~~~~~~~~~~~~~
@@ -304,6 +327,24 @@ synchronizer                  clock     t_r1     t_r2     t_r      t_r1     t_r2
 ``u_apb.u_core_reset_sync``   ``pclk``   4657.1            4657.1   4767.8            4767.8
 ``u_apb_reset``               ``pclk``   4829.3            4829.3   4879.4            4879.4
 ============================  ========  =======  =======  =======  =======  =======  =======
+
+Release 1.2 (``make eco2-sync-report``, on the record run 044's layout)
+keeps release 1.1's first stages and t_r1, and adds:
+
+============================  ========  =======  =======  =======  =======  =======  =======
+\                                       SS                         TT
+--------------------------------------  -------------------------  -------------------------
+synchronizer                  clock     t_r1     t_r2     t_r      t_r1     t_r2     t_r
+============================  ========  =======  =======  =======  =======  =======  =======
+``u_apb.u_request_sync``      ``clk``     704.2    686.3   1390.5    759.4    747.2   1506.6
+``u_core_reset``              ``clk``     622.4    721.5   1343.8    705.3    765.5   1470.8
+============================  ========  =======  =======  =======  =======  =======  =======
+
+The spare flops stand 15.7 and 20.0 um from their stage 2, and each t_r2
+lies well above the 450 ps that 1e9 years needs at SS with 1.1's t_r1.
+The reset's t_r2 gives up 13.8 ps of skew at SS (capture latency less
+launch latency, with the derates), but its stage 2 is the faster
+``SDFHx3``. The ``pclk`` side's t_r is release 1.1's.
 
 The third flop adds about 620 to 650 ps at SS rather than a whole period,
 because the second path pays its own clock to output, setup, uncertainty
@@ -378,17 +419,17 @@ synchronizers. The ``pclk`` synchronizers have more than 4.6 ns to resolve
 and count for nothing, so the two on ``clk`` set the figure, the ``rst_n``
 one first.
 
-=====================================  ============  ============  ============
-MTBF of one block, years               release 1.1,  release 2.0,  release 2.1,
-                                       1.125 GHz     1.2 GHz       1.2 GHz
-=====================================  ============  ============  ============
-SS, tau = 21.2 ps, T0 = 6.75 ps        0.64          0.28          1.1e13
-TT, tau = 12.9 ps, T0 = 3.28 ps        1.2e11        9.7e9         1.0e34
-SS, tau for 1e9 years at T0 = 6.75 ps  12.3 ps       12.1 ps       25.0 ps
-=====================================  ============  ============  ============
+=====================================  ============  ============  ============  ============
+MTBF of one block, years               release 1.1,  release 1.2,  release 2.0,  release 2.1,
+                                       1.125 GHz     1.125 GHz     1.2 GHz       1.2 GHz
+=====================================  ============  ============  ============  ============
+SS, tau = 21.2 ps, T0 = 6.75 ps        0.64          3.3e14        0.28          1.1e13
+TT, tau = 12.9 ps, T0 = 3.28 ps        1.2e11        5.7e36        9.7e9         1.0e34
+SS, tau for 1e9 years at T0 = 6.75 ps  12.3 ps       26.5 ps       12.1 ps       25.0 ps
+=====================================  ============  ============  ============  ============
 
 Releases 1.1 and 2.0 stay under 1e9 years at SS, which is an open point of
-both. At 1.125 GHz the block fails about every eight months, at 1.2 GHz
+both, and the reason for release 1.2. At 1.125 GHz the block fails about every eight months, at 1.2 GHz
 about every three, in both cases mostly through the ``rst_n``
 synchronizer (0.66 and 0.35 years alone). At TT both keep more than 1e9
 years. Release 2.1 reaches 1.1e13 years at SS and keeps 1e9 years up to
@@ -405,6 +446,22 @@ synchronizer                  f_data,    MTBF at SS,  MTBF at TT,  tau limit
 ``u_apb.u_core_reset_sync``   37.50      1.5e83       2.0e148      95.4
 ``u_apb_reset``               50.00      3.8e86       8.5e151      98.3
 block                                    1.1e13       1.0e34       25.0
+============================  =========  ===========  ===========  ===========
+
+Release 1.2 reaches 3.3e14 years at SS on the layout of its record run
+044 (``make eco2-sync-report``), with the same f_data bounds at
+1.125 GHz:
+
+============================  =========  ===========  ===========  ===========
+synchronizer                  f_data,    MTBF at SS,  MTBF at TT,  tau limit
+                              MHz        years        years        at SS, ps
+============================  =========  ===========  ===========  ===========
+``u_apb.u_request_sync``      66.67      1.9e15       5.4e37       27.2
+``u_core_reset``              35.16      3.9e14       6.4e36       26.6
+``u_apb.u_acknowledge_sync``  66.67      2.2e86       4.6e151      97.7
+``u_apb.u_core_reset_sync``   35.16      7.2e83       1.1e149      96.2
+``u_apb_reset``               50.00      3.1e86       6.7e151      98.2
+block                                    3.3e14       5.7e36       26.5
 ============================  =========  ===========  ===========  ===========
 
 Note the sensitivity at SS. For releases 1.1 and 2.0 one picosecond more
@@ -544,6 +601,26 @@ spare                             net driven                          function
 ``spare_regs_nand2_5``            ``eco_falloff_table_miss``          table hit and shadow write, inverted
 ``spare_regs_nor2_2``             ``eco_falloff_over_write``          table write above 256
 ``spare_regs_ao21_1``             ``eco_falloff_error_next``          next state of the error register
+================================  ==================================  ====================================
+
+Release 1.2 puts six more to use for the third synchronizer stages
+(``flow/scripts/eco_sync.tcl``): a flop and a NOR2 from the ``regs`` group,
+and a flop, two inverters and a NOR2 from ``area17``, which stands
+about 20 um from the reset's stage 2 and its root inverter. The two flops
+keep their places on their scan chains. That leaves 807 spares, 91 of them
+flops.
+
+================================  ==================================  ====================================
+spare                             net driven                          function
+================================  ==================================  ====================================
+``spare_regs_flop_0``             ``spare_regs_flop_0_so``            third stage of the request
+``spare_regs_nor2_4``             ``eco_sync_request_next``           request stage 2, cleared by reset
+``spare_area17_flop_0``           ``spare_area17_flop_0_so``          third stage of ``rst_n``, and the
+                                                                      core reset state for ``pclk``
+``spare_area17_inv_0``            ``eco_sync_reset_next``             ``rst_n`` stage 2 into stage 3
+``spare_area17_nor2_0``           ``eco_sync_reset_done``             both stages out of reset
+``spare_area17_inv_3``            ``eco_sync_reset``                  the core reset, into the root
+                                                                      inverter ``rebuffer4466``
 ================================  ==================================  ====================================
 
 A data-flow group spans six rows and an area group four, each about 3 um

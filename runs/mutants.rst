@@ -574,3 +574,38 @@ control logic, and every mutant has 2.1's verdict (only the bench run that
 first caught some of them differs). The seven survivors are those of 2.1
 above, each caught by the unit run that the table names; ``make
 lp-unit-mutants`` runs them on the same RTL.
+
+Release 1.2
+-----------
+
+Release 1.2's check draws from release 1.1's RTL with the synchronizer
+patch, so the draw in control logic moved. The record run (044) caught 28
+of 30, as 1.1, and 17 of 20 in control logic (1.1: 18). The survivors:
+
+=====  =======  ==============================================  ==================================  =============================
+no.    draw     mutant                                          release 1.1                         caught by
+=====  =======  ==============================================  ==================================  =============================
+23     all      ``u_periph_fetch.hit[101]`` stuck at 0 in       23, survived                        ``tile_fetch_compare_use``
+                ``compare_ref``                                                                     (``compare_37``)
+27     all      the touch term stuck at 1                       27, survived                        ``tile_fetch_no_lookup``
+                                                                                                    (``touch_49``)
+102    control  ``pix_eol`` set to 1 in reset                   not drawn                           ``pix_out``
+106    control  bank enable of periphery bank 1 stuck at 1      108, survived                       none, equivalent in function
+                                                                                                    mode (see Release 2.0)
+107    control  the touch term inverted                         109, survived                       ``tile_fetch_no_lookup``
+                                                                                                    (``touch_23``)
+=====  =======  ==============================================  ==================================  =============================
+
+Mutant 102 is release 2.1's of the same text. ``wrp_pix_out.sv`` and the
+output stage's unit bench are the same files in 1.2's copy as in 2.1's. We
+made the edit of ``eol_reset`` in a copy of 1.2's sources and ran the unit
+bench, which failed, and passed on the clean copy::
+
+    flag without pix_valid
+    %Fatal: tb_pix_out.sv:176: Assertion failed in tb_pix_out.unnamedblk1: FAIL pix_out: 202 errors, 93860 pixels
+
+The unit runs of 1.2's copy (``BUILD=... python3
+build/eco2/src/tests/unit/run_mutants.py``, release 1.0's runner) catch
+``compare_37``, ``touch_49``, ``touch_23`` and ``sequence_35``, and its
+clean runs pass. The runner of 1.2's copy does not hold ``eol_reset``, so
+that catch rests on the hand run above.
