@@ -34,7 +34,8 @@ $(ECO2_STAGES)/6_final.odb: $(ECO2_STAGES)/6_1_fill.odb
 eco2: $(ECO2_STAGES)/6_final.odb
 
 # The whole sign-off of release 1.2 and its own checks as on release 1.1, the
-# MTBF and first-stage reports, and the hand-off views. Release 1.1's
+# MTBF, first-stage and slack reports (side by side, each in its own
+# folder), and the hand-off views. Release 1.1's
 # sign-off (make signoff-eco) runs first, since the reports compare the two.
 ECO2_SIGNOFF_ARGS ?= --release
 ECO2_SIGNOFF = $(ECO2_DIR)/signoff-full
@@ -51,8 +52,8 @@ signoff-eco2: eco2-synth
 	$(MAKE) --no-print-directory check-scan SCAN_PLACED=$(ECO2_STAGES)/6_final.odb SCAN_WORK=$(ECO2_CHECKS)/scan || status=1; \
 	$(MAKE) --no-print-directory eco2-check-reset || status=1; \
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(ECO2_SIGNOFF)/layout/final.v || status=1; \
-	$(MAKE) --no-print-directory eco2-sync-report eco2-sync-fails eco2-first-stage-loads || status=1; \
-	$(MAKE) --no-print-directory eco2-endpoints || status=1; \
+	$(MAKE) --no-print-directory -j4 eco2-sync-report eco2-sync-fails eco2-first-stage-loads eco2-endpoints \
+	  || status=1; \
 	$(MAKE) --no-print-directory eco2-handoff || status=1; \
 	exit $$status
 
