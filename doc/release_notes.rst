@@ -1,6 +1,255 @@
 Inishmore-WRP release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1.125 GHz grade's metal-only fix of its synchronizers,
+level ``wrp_eco2``. The APB request and ``rst_n`` synchronizers into
+``clk`` get a third flop, as in release 2.1, so that one block keeps 1e9
+years of MTBF at SS (release 1.1: 0.64 years). Everything else is release
+1.1's: the function, registers, ports, timing arcs and port budgets, the
+cells and their places, the pins, the outline, the clock tree and the
+wires and vias above M5. A chip built on release 1.0's or 1.1's base
+layers takes it at a metal respin. Release 1.1's abstract and release
+1.2's are the same file, byte for byte.
+
+The request now reaches the core one ``clk`` cycle later, so each APB
+transfer takes one ``clk`` cycle longer. The core reset asserts two
+``clk`` cycles after ``rst_n`` falls, as before, and ends three cycles
+after ``rst_n`` rises, one cycle later than in 1.1. The ``pclk`` side
+takes the core reset state from the third flop alone (interface document,
+APB timing, and the specification, Clocks and resets).
+
+Its figures are those of the record run 044 (``runs/044-eco2-record.rst``)
+on the layout of commit ``cc62198``: ``SIGNOFF PASS`` with 29 checks, and
+30 with the figures compared in the plain run that followed.
+The release run 045, ``make signoff`` on a fresh clone of commit
+``6c9860b`` with an empty build folder, was started to rebuild and sign
+off all six levels.
+
+The change
+~~~~~~~~~~
+
+The RTL change is release 2.1's synchronizer change as ``eco2/rtl.patch``,
+which ``make eco2-src`` applies after ``eco/*.patch`` to a copy of release
+1.1's patched sources. ``eco2/tests.patch`` adds a unit testbench of both
+synchronizers at two and three stages. The locked bench with release 1.1's
+bench patch runs unchanged. The patched RTL is synthesized on its own, as
+the reference of the equivalence check, and never laid out.
+
+The layout change is ``flow/scripts/eco_sync.tcl`` (``make eco2``) on
+release 1.1's routed database. It finds every object by query: the two
+synchronizers, the root inverter of the reset tree, the reset leaf for the
+request's third flop, the free spares and the scan input that followed the
+reset's stage 2. Each third flop is the free spare flop within 80 um that
+gives the most setup slack from stage 2 at SS in the flow's timer, clock
+arrival included (run 043). Six spares lost their tie nets:
+
+==========================  ==========================================  ===============================================
+spare                       net driven                                  function
+==========================  ==========================================  ===============================================
+``spare_regs_flop_0``       ``spare_regs_flop_0_so`` (its scan net)     third stage of the request synchronizer, read
+                                                                        by the core in place of stage 2
+``spare_regs_nor2_4``       ``eco_sync_request_next``                   stage 2 of the request, cleared by the core
+                                                                        reset
+``spare_area17_flop_0``     ``spare_area17_flop_0_so`` (its scan net)   third stage of the ``rst_n`` synchronizer, and
+                                                                        the core reset state for ``pclk``
+``spare_area17_inv_0``      ``eco_sync_reset_next``                     stage 2 of ``rst_n`` into the third stage
+``spare_area17_nor2_0``     ``eco_sync_reset_done``                     both stages out of reset
+``spare_area17_inv_3``      ``eco_sync_reset``                          the core reset, into the root inverter
+                                                                        ``rebuffer4466``, which keeps its size
+==========================  ==========================================  ===============================================
+
+The spare flops keep their places on their scan chains, so the nine chains
+keep release 1.1's order, length and polarity. The scan input of
+``u_coord.pixel[25]``, which followed the reset's stage 2 through six
+cells of the reset tree, moves to stage 2's own output. Thirteen pins left
+nine nets: each of these nets lost only the branch of wire that served the
+pin (for ``net6209``, which reaches the ``pclk`` synchronizer from an M6
+trunk, 6 of 131 wire items, all on M2 to M5). The router joined the new
+pins to nine nets, four of them new, on M2 to M5. A net with wire above M5
+takes no new pin, since the incremental global route would route it again
+on the lower layers, so the request's third flop takes its reset from
+``net4983``, the nearest reset net without such wire. Wire grew by 103 um
+(45 um on M4 and 43 um on M5) and vias by 41. No cell is added, moved,
+resized or removed, and M6 to M9 and the vias from V5 up are unchanged,
+which the ``frozen`` check of ``signoff/wrp_eco2.toml`` holds to release
+1.1's database.
+
+.. image:: images/eco2.png
+   :width: 480
+
+The ECO's nets (highlighted): the request's third stage beside the
+``regs`` group on the left, and the reset's third stage, its gates and the
+moved scan input by the ``area17`` group and the root inverter on the
+right.
+
+Timing before and after
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst slack of every mode and corner is release 1.1's (setup +18.8 ps
+at SS, hold +9.4 ps at FF), because the change reaches only paths with
+room to spare. On the paths from the two stage 2 flops and the two spare
+flops, from ``make eco2-endpoints`` on both sign-offs' own layouts and
+parasitics, function mode:
+
+======  ============================  ================  ================
+corner  from                          1.1 setup / hold  1.2 setup / hold
+======  ============================  ================  ================
+SS      request stage 2               +184.3 / +68.9    +686.3 / +82.7
+SS      ``rst_n`` stage 2             +193.0 / +77.5    +124.2 / +28.1
+SS      ``spare_regs_flop_0``         +749.9 / +55.5    +163.5 / +86.7
+SS      ``spare_area17_flop_0``       +749.3 / +55.7    +76.9 / +83.8
+TT      request stage 2               +410.6 / +41.8    +747.2 / +50.5
+TT      ``rst_n`` stage 2             +386.1 / +58.1    +336.5 / +18.2
+FF      request stage 2               +538.4 / +25.0    +779.2 / +30.9
+FF      ``rst_n`` stage 2             +490.4 / +48.4    +453.9 / +11.7
+FF      ``spare_regs_flop_0``         +808.9 / +18.3    +529.0 / +33.3
+FF      ``spare_area17_flop_0``       +808.8 / +18.5    +442.7 / +31.9
+======  ============================  ================  ================
+
+In 1.1 the spare flops only fed the next flop of their scan chain. The
+reset now passes a spare NOR2 and inverter ahead of the root inverter,
+which costs its paths 69 ps at SS, and the third flop starts the tightest
+of them (+76.9 ps). Shift mode keeps over 9.1 ns of setup, and its hold is
+that of function mode.
+
+MTBF before and after
+~~~~~~~~~~~~~~~~~~~~~
+
+With run 033's tau and T0 (``make eco2-sync-report``, integration notes,
+MTBF):
+
+============================  ==============  ==============  ==============  ==============
+synchronizer                  t_r at SS, 1.1  t_r at SS, 1.2  MTBF at SS,     MTBF at SS,
+                                                              1.1, years      1.2, years
+============================  ==============  ==============  ==============  ==============
+``u_apb.u_request_sync``      704.2           704.2 + 686.3   17              1.9e15
+``u_core_reset``              622.4           622.4 + 721.5   0.66            3.9e14
+block                                                         0.64            3.3e14
+============================  ==============  ==============  ==============  ==============
+
+At TT the block goes from 1.2e11 to 5.7e36 years. Each t_r2 is well above
+the 450 ps that the plan asked of a third flop, and the block keeps 1e9
+years at SS up to a tau of 26.5 ps (1.1: 12.3 ps). The first stages and
+their loads are 1.1's, each first stage driving one far scan input besides
+its second stage (``make eco2-first-stage-loads``, at SS, the same on both
+layouts):
+
+==============================  ==========================================  ===============
+first stage of                  far load                                    cost in t_r, ps
+==============================  ==========================================  ===============
+``u_apb.u_request_sync``        ``u_apb.answer_data[15]/SI``                6.1
+``u_core_reset``                ``u_regs.g_shadow_entry[10].entry[8]/SI``   10.7
+``u_apb.u_acknowledge_sync``    ``u_apb_reset.stage2/SI``                   5.8
+``u_apb.u_core_reset_sync``     ``u_apb.apb_prdata[25]/SI`` (7 fF of wire)  80.8
+``u_apb_reset``                 ``u_apb.hold_wdata[15]/SI``                 6.3
+==============================  ==========================================  ===============
+
+The cost is the t_r that the first stage would gain with the load and its
+own branch of wire taken off. The ``pclk`` synchronizers have over 4.6 ns
+to spare, so only the costs on ``clk`` count (6.1 and 10.7 ps).
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 044 gave release 1.2 the figures of release 1.1 (run 023) for timing
+in both modes, the outline, utilization, SLVT share (8.8%), clock tree
+(clk skew 79.9 ps at SS, insertion 316.8 ps, clock-pin slew 46.8 ps),
+routing and DRC, scan chains and coverage. These differ:
+
+=====================================  ===============  ============================  =============
+target                                 limit            release 1.2 (run 044)         1.1 (run 023)
+=====================================  ===============  ============================  =============
+sustained rate, 16,384-pixel window    <= 27,306 cyc.   23,463 cycles                 23,405 cycles
+of the reference frame
+MTBF of one block at SS                >= 1e9 years     3.3e14 years                  0.64 years
+cells after synthesis                  about 50,000     69,661, of the patched RTL    66,841
+mutants caught, all / control          >= 26 / 14       28 / 17                       28 / 18
+=====================================  ===============  ============================  =============
+
+Power (70.9 mW on the workload at TT) and IR drop (2.22%) are 1.1's, and
+rest on the SRAMs' typical-only views.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The views are those of release 1.1 in kind, built into
+``build/eco2/handoff`` by ``make eco2-handoff``. The abstract ``wrp.lef``
+is release 1.1's file, byte for byte, and passes the drop-in check
+against it. The GDS view is written by ``scripts/gds_time.py`` with every
+library and structure dated 2000-01-01 00:00:00, so a rebuild gives the
+same bytes, and ``make check-gds-checksum`` holds it to
+``eco2/wrp.gds.sha256``. Release 1.1's GDS view carries its write time
+and differs on a rebuild there only.
+
+SHA-256 of the views of run 044, from ``build/eco2/handoff/MANIFEST``::
+
+    file                    bytes  sha256
+    wrp.gds             124201994  2cf6dd8ccdf305906dfc6ea1c6a86928381f33d29c3200388fe0d792da0e17fe
+    wrp.lef                 51241  b573777468a91011b9c3582754d20db2db62fcccc4d6e3c9d13a257e5ec1e58b
+    wrp_func_ss.lib        851596  f93c5040ceadfd5df13f06cfb25448fddacb50ea8b5c3e15c03c0cbcecb64bbc
+    wrp_func_tt.lib        839085  87e53c9b0005880f73c1d1bf9e74789c008043b91963d76db5176a510f3f0c09
+    wrp_func_ff.lib        849036  756caa0d0852f3358c71f912fa4d7d2855a7933650217df88d4439ba1ee8f80a
+    wrp_shift_ss.lib       856617  a29b8f788adbde563c4d471f4a0a0b826a122c658d1d2fc0a0800d328103fca9
+    wrp_shift_tt.lib       844044  2b437b479eb5b224ad876a7ee7c7962176f69f2aeb38dd88080421a9ab0cad7c
+    wrp_shift_ff.lib       853962  f7dcd7319192c8656641ebbe63fd9bc995af39d02c3457718484e605e71eaca3
+    wrp.v                15974035  d9aac39eeae225d56510c58056eb0d5ba55ce553524f02a5826ddf2c69abb64a
+    wrp_pg.v             18366592  7f6edf46853d1e1a4e8a486ddc66e61c64360b8e2a028b101d8d09d0738b559c
+    wrp.spef            103069185  318ec179a81882198dfc196c550e34ed4c3c575688c68c3816b14c85fd58f7e5
+    wrp_func.sdc             4534  dd7fbb481daf915f8507fce505e3323bc0d1830f095262524e4caa9005baec07
+    wrp_shift.sdc            3707  8a4cd2ae385c0c477afbf456a2034716e47da205bfd0e0f877e6cb03337bf262
+
+Make targets
+~~~~~~~~~~~~
+
+=================================  ==========================================================
+target                             does
+=================================  ==========================================================
+``make signoff-eco2``              the ECO, its sign-off with the release bars, own checks,
+                                   reports and views; release 1.1's sign-off and views
+                                   (``make signoff-eco``) must exist
+``make eco2-src``,                 the patched sources, their synthesis, the unit testbenches
+``eco2-synth``, ``eco2-units``
+``make eco2``                      the ECO stage and the final report and GDS merge
+``make eco2-sync-report``          t_r and MTBF per synchronizer at SS and TT, beside 1.1's
+``make eco2-sync-fails``           the MTBF script failing on 1.1's layout asked for three
+                                   flops
+``make eco2-first-stage-loads``    the first stages' loads on 1.1 and 1.2
+``make eco2-endpoints``            slack before and after on the paths from the stage 2 flops
+                                   and the third stages
+``make eco2-handoff``              the views, their checks, the byte-for-byte and drop-in
+                                   check of the abstract, and the GDS checksum
+``make eco2-picture``              the picture above
+=================================  ==========================================================
+
+Open points and what was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Hold at FF on the paths from the reset's stage 2 fell from +48.4 to
+  +11.7 ps. The worst endpoint of those paths was not traced.
+- The reset tree's paths from the third flop keep +76.9 ps at SS, the
+  least of the paths that the change touches.
+- The ``pclk`` side's core reset synchronizer keeps 1.1's far first-stage
+  load (80.8 ps of its 4.7 ns of t_r), as the plan keeps 1.1's chain
+  order.
+- Three control mutants survive the top-level bench (runs/mutants.rst).
+  Two are caught by release 1.0's unit runs of the copy, and mutant 102
+  by the output stage's unit bench in a hand run that the copy's runner
+  does not hold. The bank enable mutant is equivalent in function mode.
+- The ECO chooses each third flop with the flow's timer, on 1.1's
+  extracted parasitics and a capacitance per length for the new nets. The
+  sign-off's t_r2 came out 20.7 ps above that estimate for the request
+  and 4.2 ps above it for the reset.
+- The floorplan check is not run on 1.2, as on 1.1: its placement is
+  release 1.0's, which the ``frozen`` check holds cell by cell.
+- The gate-level runs of the sign-off (every bench run, the reset tests
+  among them, on the final netlist) run without cell delays. The reset
+  release and the request's extra cycle were timed only by the
+  sign-off's static timing.
+- Power and IR drop rest on the SRAMs' typical-only views, as in 1.1.
+
 Release 3.0
 -----------
 
@@ -16,13 +265,14 @@ Choose it on a chip whose floorplan gives the block the compact box
 and signed off, each on its own outline.
 
 It was built from commit ``440f528`` by ``make signoff`` in a fresh clone
-with an empty build folder (run 042, ``runs/042-release-3.0.rst``), which
-rebuilt and signed off releases 1.0, 1.1, 2.0 and 2.1 as before and then
-built release 3.0 from synthesis to GDS and signed it off with the release
-bars: ``SIGNOFF PASS`` with 29 checks, the figures record of run 041
-compared, every own check passing, the views built and held to the layout,
-the abstract held to release 2.1's by edge role, and the GDS view equal to
-the released checksum. Nothing is listed in ``signoff/pending``.
+with an empty build folder in 111 minutes (run 042,
+``runs/042-release-3.0.rst``), which rebuilt and signed off releases 1.0,
+1.1, 2.0 and 2.1 as before and then built release 3.0 from synthesis to GDS
+and signed it off with the release bars: ``SIGNOFF PASS`` with 29 checks,
+the figures record of run 041 compared, every own check passing, the views
+built and held to the layout, the abstract held to release 2.1's by edge
+role, and the GDS view equal to the released checksum. Nothing is listed in
+``signoff/pending``.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
@@ -45,33 +295,54 @@ SRAM clock lead              the builder's buffer behind each SRAM's gate goes, 
                              to 10 ps ahead of the earliest flop                 margin (run 040)
 synchronizer scan order      each synchronizer's stages follow one another on    2.0 and 2.1 let the ``rst_n`` first
                              their chain                                         stage drive a far scan input
+                                                                                 (run 040)
 ===========================  ==================================================  ===================================
 
 The utilization target differs from releases 1.0 to 2.1 because the
 outline is fixed by the next chip and the function by 2.1: at 54% the L
 would hold a third less standard-cell area (specification, Compact
-outline). The floorplan check takes each level's own target.
+outline). The floorplan check takes each level's own target. CI also runs
+it on release 3.0's placement held to 54% and on 2.1's held to 66%, where
+it must fail.
 
-Figures
-~~~~~~~
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==========================  =================================  =================================
-figure                      release 2.1 (run 037)              release 3.0 (run 041)
-==========================  =================================  =================================
-bounding box                66,069.6 um2                       55,432.0 um2
-utilization of the L core   55.23%                             66.09%
-power, workload at TT       47.74 mW                           47.95 mW
-setup SS / TT / FF          +21.2 / +169.0 / +220.3 ps         +19.5 / +176.4 / +226.6 ps
-hold SS / TT / FF           +26.4 / +14.8 / +9.5 ps            +27.8 / +13.8 / +8.7 ps
-hold buffers (at SRAMs)     3,647 (2,452)                      2,064 (1,012)
-skew / insertion, SS        76.8 / 332.2 ps                    86.8 / 317.8 ps
-IR drop                     1.55%                              1.71%
-MTBF per block, SS          1.1e13 years                       3.4e12 years
-window                      22,957 cycles                      22,957 cycles
-==========================  =================================  =================================
+The figures are those of the record run 041, which the release run 042
+gave again.
 
-Shift mode keeps over 6.6 ns of setup slack at every corner, and the SLVT
-share is 9.6%. Two instances draw 95.9 mW.
+=====================================  ===============  ==========================  ==========================  ======
+target                                 limit            release 3.0 (run 041)       release 2.1 (run 037)       source
+=====================================  ===============  ==========================  ==========================  ======
+outline, bounding box                  <= 56,000 um2    55,432.0 um2                66,069.6 um2                [1]
+power, reference workload at TT        <= 50.0 mW       47.95 mW                    47.74 mW                    [1]
+setup at SS / TT / FF, 833.3 ps        >= 0             +19.5 / +176.4 / +226.6 ps  +21.2 / +169.0 / +220.3 ps  [1]
+hold at SS / TT / FF                   >= 0             +27.8 / +13.8 / +8.7 ps     +26.4 / +14.8 / +9.5 ps     [1]
+sustained rate, 16,384-pixel window    <= 27,306 cyc.   22,957 cycles               22,957 cycles               [1]
+static IR drop per rail                <= 3%            1.71%                       1.55%                       [1]
+utilization of the L-shaped core       66% +- 1.5       66.09% placed               55.23% (its target 54%)     [2]
+abstract: edges, pin order, M9 grid    release 2.1's    equal by edge role                                      [2]
+GDS view SHA-256                       as released      ``d628a1cc...``                                         [2]
+hold buffers (at SRAM inputs)          at SRAM inputs,  2,064 (1,012)               3,647 (2,452)               [3]
+                                       half of 2.1's
+synchronizer first stages              second stage     all five                    fails                       [3]
+                                       only
+synchronizer MTBF per block, SS        1e9 years        3.4e12 years                1.1e13 years                [3]
+SLVT share of cells                    <= 28%           9.6%                        8.8%                        [2]
+clock-pin slew at SS                   <= 60 ps         52.7 ps                     45.6 ps                     [2]
+clock skew and insertion delay (SS)    100 ps, 400 ps   86.8 ps, 317.8 ps           76.8 ps, 332.2 ps           [2]
+``clk`` tree cells above the gates     report           511                         464 (2.0: 302)              [3]
+router and DRC violations              0                0 and 0                     0 and 0                     [1]
+cells (synthesis, final netlist)       about 50,000     68,166 and 79,027           68,166 and 80,968           [1]
+lines and branches covered             90%              99.9% and 99.5%             99.9% and 99.5%             [1]
+mutants caught, all / control          85% / 70%        26 of 30 / 17 of 20         26 of 30 / 17 of 20         [1]
+=====================================  ===============  ==========================  ==========================  ======
+
+[1] the sign-off in runs 041 and 042 (run 037 for release 2.1). [2] the
+project's own checks in the same runs. [3] ``make compact-hold-report``,
+``compact-sync-report`` and ``compact-tree-count`` (run 040) on the layout
+of run 041. Shift mode keeps over 6.6 ns of setup slack at every corner.
+Two instances draw 95.9 mW.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -109,17 +380,55 @@ byte, the GDS included::
     wrp_func.sdc             4547  972bc32ab27b09e0cc9ef4a950cec7442d1d22b63e3883f47ede219f8a54a7c5
     wrp_shift.sdc            3707  8a4cd2ae385c0c477afbf456a2034716e47da205bfd0e0f877e6cb03337bf262
 
-What was not checked
-~~~~~~~~~~~~~~~~~~~~
+Make targets
+~~~~~~~~~~~~
 
+==============================  ===========================================================
+target                          does
+==============================  ===========================================================
+``make signoff-compact``        release 3.0 from synthesis to GDS, its sign-off, own checks,
+                                the floorplan check against the other targets, hand-off
+                                views, the abstract's check by edge role against release
+                                2.1's and the GDS checksum (``COMPACT_SIGNOFF_ARGS``)
+``make compact-src``,           release 3.0's patched copy, its synthesis and any flow
+``compact-*``                   target on it (``compact-place``, ``compact-finish``,
+                                ``compact-hold-report``, ``compact-clock-report``, ...)
+``make check-abstract``,        release 3.0's abstract against release 2.1's by edge role,
+``check-abstract-fails``        and its three bad copies
+``make check-gds-checksum``     release 3.0's GDS view against ``compact/wrp.gds.sha256``
+``make sram-hold``              hold at the SRAM inputs against the SRAM clock arrival
+                                (``SRAM_HOLD_FROM``)
+``make compact-sync-report``    release 3.0's synchronizer loads, t_r and MTBF, failing on a
+                                first stage with another load
+``make compact-tree-count``     the ``clk`` tree's cells of releases 2.0, 2.1 and 3.0
+==============================  ===========================================================
+
+Open points and what was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The vertex SRAM keeps 241 of the hold buffers at SRAM inputs, since its
+  address flops drive its pins directly and its clock may move no earlier
+  than 10 ps ahead of the earliest flop (run 040).
+- The tree's skew at SS grew from 76.2 ps without the SRAM clock lead to
+  86.8 ps of its 100 ps limit, which is the price of the lead (run 040).
+- The APB side's core-reset synchronizer keeps a 6 fF wire to its own
+  second stage, which placement put 60 um away. It is a ``pclk``
+  synchronizer with 4.8 ns of resolution time.
+- The clock tree's count above the gates (511) is again the tree
+  builder's own. In run 040, taking two flops off the clock moved the
+  count between 282 and 456 on 2.0's placement and between 261 and 484 on
+  2.1's, so it was not traced to a single cause.
+- The seven sign-off mutant survivors are release 2.1's, each caught by a
+  unit run.
+- Detailed routing leaves the same 68 markers between the pixel pins and
+  the notch edge as in every release, which the sign-off's routing and DRC
+  checks pass.
 - Power and IR drop are estimates, because the SRAMs have only a typical
   view.
 - The SRAM clock lead was judged against the SRAM view's hold and setup
   times, which the view gives for a typical corner only.
 - The MTBF rests on the tau and T0 of run 033, measured on the cell's
   extracted netlist with its resistors shorted.
-- The clock tree's count above the gates was not traced to a cause in 3.0;
-  runs of the tree step showed it to swing widely with tiny changes.
 
 Release 2.1
 -----------
@@ -136,13 +445,20 @@ core reset ends one ``clk`` cycle later (it still asserts two cycles after
 ``rst_n`` falls). Release 2.1 is the release of the 1.2 GHz grade to
 choose. Release 2.0 stays buildable and signed off.
 
-It was built from commit ``e5b0543`` by ``make signoff`` in a fresh
-clone with an empty build folder (run 038, ``runs/038-release-2.1.rst``),
-which rebuilt and signed off releases 1.0, 1.1 and 2.0 as before and then
-built release 2.1 from synthesis to GDS and signed it off with the release
-bars: ``SIGNOFF PASS`` with 28 checks, the figures record compared, every
-own check passing, the views built and held to the layout, and the
-abstract held to release 2.0's. Nothing is listed in ``signoff/pending``.
+.. image:: images/routed_1200_lp.png
+   :width: 240
+
+The routed layout of release 2.1.
+
+It was built from commit ``e5b0543`` by ``make signoff`` in a fresh clone
+with an empty build folder in 136 minutes (run 038,
+``runs/038-release-2.1.rst``), which rebuilt and signed off releases 1.0,
+1.1 and 2.0 as before and then built release 2.1 from synthesis to GDS and
+signed it off with the release bars: ``SIGNOFF PASS`` with 28 checks, the
+figures record compared, every own check passing, the views built and held
+to the layout, and the abstract held to release 2.0's. Nothing is listed in
+``signoff/pending``. Release 2.1 had been signed off with ``--record`` and
+then plainly (run 037), and run 038 gave the same figures.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
@@ -226,31 +542,51 @@ periphery bank), which saves power with any view, though with this view it
 shows only once the gate closes. The 26.0 mW of stated SRAM power is
 unchanged, since it is added whatever the SRAMs do.
 
-Timing
-~~~~~~
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-==========================  =================================  =================================
-worst slack, function mode  release 2.0 (run 031)              release 2.1 (run 037)
-==========================  =================================  =================================
-setup SS                    +24.5 ps                           +21.2 ps
-setup TT                    +182.9 ps                          +169.0 ps
-setup FF                    +228.4 ps                          +220.3 ps
-hold SS                     +25.6 ps                           +26.4 ps
-hold TT                     +12.2 ps                           +14.8 ps
-hold FF                     +8.0 ps                            +9.5 ps
-==========================  =================================  =================================
+=====================================  ===============  =============================  ======
+target                                 limit            release 2.1                    source
+=====================================  ===============  =============================  ======
+power, reference workload at TT        <= 60.0 mW       47.7 mW (2.0: 73.7 mW)         [1]
+setup at SS / TT / FF, 833.3 ps        >= 0             +21.2 / +169.0 / +220.3 ps     [1]
+hold at SS / TT / FF                   >= 0             +26.4 / +14.8 / +9.5 ps        [1]
+sustained rate, 16,384-pixel window    <= 27,306 cyc.   22,957 cycles, 0.71 px/cyc,    [1]
+                                                        856 Mpixel/s
+outline, bounding box                  <= 66,070 um2    66,069.6 um2, as 2.0           [1]
+drop-in: outline, pins, order, grid    release 2.0's    equal                          [2]
+synchronizer MTBF per block, SS        1e9 years        1.1e13 years                   [3]
+static IR drop per rail                <= 3%            1.55% (2.0: 2.35%)             [1]
+utilization of the L-shaped core       54% +- 1.5       55.23% placed                  [2]
+SLVT share of cells                    <= 28%           8.8% (2.0: 10.3%), final       [2]
+                                                        netlist
+clock-pin slew                         <= 60 ps         45.6 ps (SS)                   [2]
+clock skew and insertion delay (SS)    100 ps, 400 ps   76.8 ps, 332.2 ps              [2]
+SRAM clock arrival                     not later than   latest pin 7.4 ps later at     [4]
+                                       2.0's            SS, earlier at FF
+hold buffers                           report           3,647, of which 2,452 at SRAM  [2]
+                                                        inputs (2.0: 3,624 and 2,450)
+router and DRC violations              0                0 and 0                        [1]
+cells (synthesis, final netlist)       about 50,000     68,166 and 80,968, with        [1]
+                                                        825 spares
+scan chains                            8 on clk, 1 on   8 x 2,750 or 2,751 and         [2]
+                                       pclk             1 x 87, all shift
+lines and branches covered             90%              99.9% and 99.5%                [1]
+mutants caught, all / control          85% / 70%        26 of 30 / 17 of 20            [1]
+=====================================  ===============  =============================  ======
 
-Shift mode keeps over 6.6 ns of setup slack at every corner. The SLVT
-share is 8.8% (2.0: 10.3%), the hold buffers 3,647 (2.0: 3,624, of which
-2,452 and 2,450 at SRAM inputs), and placed cells fill 55.23% of the L
-core. Static IR drop is 1.55% (2.0: 2.35%).
+[1] the sign-off in run 038, which gave the figures of run 037. [2] the
+project's own checks in run 038. [3] the integration notes, MTBF, from
+the tau and T0 measured in run 033 and the layout of run 037. [4]
+``scripts/sram_clock_arrival.py`` on the sign-offs of runs 031 and 037.
+Shift mode keeps over 6.6 ns of setup slack at every corner, and release
+2.0's timing is given in its own section.
 
 The SRAM gates take the place of release 2.0's SRAM clock buffers and add
 no stage. Pin by pin the SRAM clocks moved by -9.4 to +12.6 ps at SS with
-the tree builder's balance of this netlist, the latest 7.4 ps later than
-release 2.0's latest, while the hold buffers at SRAM inputs stayed at
-2,452 against 2,450 (run 037). The worst
-paths of both releases are in runs 032 and 037.
+the tree builder's balance of this netlist, at no cost in hold buffers at
+SRAM inputs (run 037). The worst paths of both releases are one-cycle
+multiply stages (runs 032 and 037).
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -275,15 +611,42 @@ run 038, from their ``MANIFEST``::
     wrp_func.sdc             4547  972bc32ab27b09e0cc9ef4a950cec7442d1d22b63e3883f47ede219f8a54a7c5
     wrp_shift.sdc            3707  8a4cd2ae385c0c477afbf456a2034716e47da205bfd0e0f877e6cb03337bf262
 
-What was not checked
-~~~~~~~~~~~~~~~~~~~~
+Make targets
+~~~~~~~~~~~~
+
+==============================  ===========================================================
+target                          does
+==============================  ===========================================================
+``make signoff-lp``             release 2.1 from synthesis to GDS, its sign-off, own checks,
+                                hand-off views and the drop-in check of its abstract
+                                against release 2.0's (``LP_SIGNOFF_ARGS``, ``--release``
+                                by default)
+``make lp-src``, ``lp-*``       release 2.1's patched copy, its synthesis and any flow
+                                target on it (``lp-place``, ``lp-finish``, ``lp-units``,
+                                ``lp-unit-mutants``, ...)
+``make power-breakdown``        power of a sign-off by part (``POWER_FROM``)
+``make sram-access``            SRAM reads and writes per clock on the workload
+``make lp-power-inset``         the sign-off's power check of releases 2.0 and 2.1 on the
+                                all-inset workload
+``make worst-paths``            the ten worst setup and hold paths of a sign-off
+``make sync-tau``,              tau and T0 of the synchronizer flop by transistor-level
+``lp-sync-report``              simulation, and release 2.1's MTBF
+==============================  ===========================================================
+
+Open points and what was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Power and IR drop are estimates, because the SRAMs have only a typical
   view, and most of the saving rests on that view's charge for an idle
   clock edge.
 - The MTBF rests on tau and T0 measured on the cell's extracted netlist
   with its resistors shorted, at one load and slew, on the switching side
-  of the window only (run 033).
+  of the window only (run 033). The reset synchronizer's figure covers the
+  release, since the assertion still takes two flops by design.
+- The sign-off's mutant check leaves seven survivors, each caught by a
+  unit run (``make lp-unit-mutants``). One of them, the output stage's
+  ``pix_eol`` set during reset, is seen only by the unit bench's check
+  that no flag leaves without ``pix_valid``.
 - The hold repair put its buffers much as in release 2.0, but why run 035's
   layout needed 390 more at SRAM pins was not traced.
 
@@ -301,12 +664,15 @@ differ. Every register, response, port, timing budget and test mode is as
 in release 1.1.
 
 It was built from commit ``f468e9b`` by ``make signoff`` in a fresh clone
-with an empty build folder (run 031, ``runs/031-release-2.0.rst``). That
-target rebuilt releases 1.0 and 1.1 and signed them off as before, then
-built the grade from synthesis to GDS and signed it off with the release
-bars: ``SIGNOFF PASS`` with 29 checks, the figures record compared, every
-own check passing, the views built and held to the layout, and the
-abstract held to release 1.1's. Nothing is listed in ``signoff/pending``.
+with an empty build folder in 71 minutes (run 031,
+``runs/031-release-2.0.rst``). That target rebuilt releases 1.0 and 1.1 and
+signed them off as before, then built the grade from synthesis to GDS and
+signed it off with the release bars: ``SIGNOFF PASS`` with 29 checks, the
+figures record compared, every own check passing, the views built and held
+to the layout, and the abstract held to release 1.1's. Nothing is listed in
+``signoff/pending``. Runs 038 and 042 rebuilt and signed it off again with
+the same figures, and the views of run 038 other than the GDS have run
+031's SHA-256.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
@@ -366,15 +732,39 @@ Shift mode keeps over 6.6 ns of setup slack at every corner, and its hold
 is that of function mode. The SLVT share rose from 8.8% to 10.3%, and the
 hold buffers fell from 4,184 to 3,624.
 
-Power and the rest
-~~~~~~~~~~~~~~~~~~
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the reference workload at TT, release 2.0 takes 73.7 mW at 1.2 GHz,
-against release 1.1's 70.9 mW at 1.125 GHz. Static IR drop is 2.35%
-(16.4 mV). Both are estimates, because the SRAMs have only a typical
-view. The 16,384-pixel window takes 23,433 cycles (0.70 pixels a cycle,
-839 Mpixel/s). Placed cells fill 55.04% of the L core. Run record 029
-has the full table beside release 1.1's.
+Setup and hold are in the table above.
+
+=====================================  ===============  ===========================  ======
+target                                 limit            release 2.0                  source
+=====================================  ===============  ===========================  ======
+sustained rate, 16,384-pixel window    <= 27,306 cyc.   23,433 cycles, 0.70 px/cyc,  [1]
+                                                        839 Mpixel/s
+outline, bounding box                  <= 66,070 um2    66,069.6 um2, as 1.1         [1]
+drop-in: outline, pins, order, grid    release 1.1's    equal                        [2]
+static IR drop per rail                <= 3%            2.35% (16.4 mV)              [1]
+power, reference workload at TT        estimate         73.7 mW (1.1: 70.9 mW at     [1]
+                                                        1.125 GHz)
+utilization of the L-shaped core       54% +- 1.5       55.04% placed                [2]
+SLVT share of cells                    <= 28%           10.3% (final netlist)        [2]
+clock-pin slew                         <= 60 ps         43.9 ps (SS)                 [2]
+clock skew and insertion delay (SS)    100 ps, 400 ps   79.0 ps, 334.1 ps            [2]
+router and DRC violations              0                0 and 0                      [1]
+cells (synthesis, final netlist)       about 50,000     67,446 and 80,495, with      [1]
+                                                        825 spares
+scan chains                            8 on clk, 1 on   8 x 2,741 or 2,742 and       [2]
+                                       pclk             1 x 87, all shift
+lines and branches covered             90%              99.9% and 99.5%              [1]
+mutants caught, all / control          85% / 70%        27 of 30 / 17 of 20          [1]
+=====================================  ===============  ===========================  ======
+
+[1] the sign-off in run 031. [2] the project's own checks in run 031. The
+window is 28 cycles longer than release 1.1's only because the bench's APB
+clock stays at 5 ns (release 1.1's RTL gives the same count at 833.3 ps).
+Power and IR drop are estimates, because the SRAMs have only a typical
+view. Run record 029 has the full table beside release 1.1's.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -400,18 +790,48 @@ grade's arcs. SHA-256 of the views of run 031, from their ``MANIFEST``::
     wrp_func.sdc             4547  972bc32ab27b09e0cc9ef4a950cec7442d1d22b63e3883f47ede219f8a54a7c5
     wrp_shift.sdc            3707  8a4cd2ae385c0c477afbf456a2034716e47da205bfd0e0f877e6cb03337bf262
 
-What was not checked
-~~~~~~~~~~~~~~~~~~~~
+Make targets
+~~~~~~~~~~~~
+
+==============================  ===========================================================
+target                          does
+==============================  ===========================================================
+``make signoff-grade``          release 2.0 from synthesis to GDS, its sign-off, own checks,
+                                hand-off views and the drop-in check of its abstract
+                                against release 1.1's (``GRADE_SIGNOFF_ARGS``)
+``make grade-src``,             the grade's patched copy, its synthesis, and any flow target
+``grade-synth``, ``grade-*``    on it (``grade-place``, ``grade-finish``,
+                                ``grade-check-floorplan``, ``grade-equiv-placed``,
+                                ``grade-early``, ...)
+``make grade-units``            the grade's unit testbenches
+``make grade-unit-mutants``     the six mutant survivors of the grade against their unit
+                                runs, each expected to fail
+``make grade-baseline``         release 1.1's block timed at 833.3 ps, failing endpoints by
+                                path class and unit
+``make sync-report``            the synchronizers' resolution time on both grades' layouts
+``make check-dropin``           the grade's abstract against release 1.1's
+==============================  ===========================================================
+
+Open points and what was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Power and IR drop are estimates, as for release 1.1.
 - The synchronizers' MTBF rested on an assumed tau and T0. Measured
-  since (run 033), they give one block 0.28 years at SS, which release
-  2.1 fixes (integration notes, Clock-domain crossings).
-- Of the six mutant survivors, two were caught by the top-level bench in
-  release 1.1 (inset slot 35's sequence bit and the mesh blender's stage-3
-  operation load) and are now caught by unit runs only
-  (``make grade-unit-mutants``). At 833.3 ps the bench's own stimulus
-  differs, so neither reaches a compared output (``runs/mutants.rst``).
+  since (run 033), they give one block 0.28 years at SS (9.7e9 years at
+  TT), which release 2.1 fixes with a third flop (integration notes,
+  Clock-domain crossings).
+- Unit runs catch each of the six mutant survivors but the bank enable,
+  which is argued equivalent (``make grade-unit-mutants``). Two of them
+  were caught by the top-level bench in release 1.1 (inset slot 35's
+  sequence bit and the mesh blender's stage-3 operation load). At 833.3 ps
+  the bench's own stimulus differs, since its fill latencies are drawn
+  from one random stream, so neither reaches a compared output
+  (``runs/mutants.rst``).
+- Global routing of the grade ends with one track of overflow on M6 near
+  the AXI pins, which detailed routing closes.
+- The figures of the baseline (run 024) come from release 1.1's block
+  timed with the grade's constraints by the project's own script, not by
+  the sign-off command.
 - The scan patterns of each grade must come from its own netlist, since
   its chains differ in length and order.
 - Release 1.0's frozen flow keeps the two scan ordering faults that the
@@ -432,21 +852,24 @@ falloff weight above 1.0, a software fault, from the chip's software. Every
 other register, response, port and timing arc is as in 1.0.
 
 It was built from commit ``a334188`` by ``make signoff`` in a fresh clone
-with an empty build folder (run 023, ``runs/023-release-1.1.rst``). That
-target rebuilt release 1.0 from RTL to GDS and signed it off, applied the
-ECO, and signed off release 1.1 with the release bars: ``SIGNOFF PASS``
-with 30 checks, the figures record compared, every own check passing on
-both layouts, and the 1.1 views built and held to the layout. Nothing is
-listed in ``signoff/pending``.
+with an empty build folder in 51 minutes (run 023,
+``runs/023-release-1.1.rst``). That target rebuilt release 1.0 from RTL to
+GDS and signed it off, applied the ECO, and signed off release 1.1 with the
+release bars: ``SIGNOFF PASS`` with 30 checks, the figures record compared,
+every own check passing on both layouts, and the 1.1 views built and held
+to the layout. Nothing is listed in ``signoff/pending``. Runs 031, 038 and
+042 rebuilt and signed off releases 1.0 and 1.1 again, from commits
+``f468e9b``, ``e5b0543`` and ``440f528``, with the same figures.
 
 The change
 ~~~~~~~~~~
 
 The frozen RTL, constraints and flow scripts are those of release 1.0, so
-``make`` still rebuilds the 1.0 database exactly. The RTL, model and bench
-changes are patches in ``eco/`` that ``make eco-src`` applies to a copy in
-``build/eco/src``. The patched RTL is synthesized on its own, as the
-reference of the equivalence check, and never laid out.
+``make`` still rebuilds the 1.0 database exactly, and ``signoff/wrp.toml``
+signs it off. The RTL, model and bench changes are patches in ``eco/`` that
+``make eco-src`` applies to a copy in ``build/eco/src``. The patched RTL is
+synthesized on its own, as the reference of the equivalence check, and
+never laid out.
 
 The layout change is a metal-only ECO on release 1.0's routed database
 (``flow/scripts/eco_falloff.tcl``, ``make eco``). It reconnects 12 spare
@@ -469,8 +892,14 @@ new nets, the six that lost a pin (four tie nets, the shadow write and the
 error register's old next state), and eleven that only gained one and kept
 their wire. Wire grew by 133 um (99.7 um of it on M4) and vias by 77. M6
 to M9 and the vias from V5 up are unchanged, as are the cells, pins, pin
-order, outline, ports and clock tree, which the sign-off's ``frozen`` check
-holds to release 1.0's database. ``doc/images/eco.png`` shows the new nets.
+order, outline, ports and clock tree, which the ``frozen`` check of
+``signoff/wrp_eco.toml`` holds to release 1.0's database.
+
+.. image:: images/eco.png
+   :width: 320
+
+The ECO's new nets (highlighted) between the ``regs`` spare group and the
+cells that it drives, on M1 to M5.
 
 Timing before and after
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -498,6 +927,24 @@ shift FF     table entry clock gate ENA (32) +9661.8      +144.9      +9645.0   
 The worst start at each endpoint is one of the APB bridge's held address
 or write flag registers, on the pclk-to-clk crossing, which is bounded at
 one ``clk`` period.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 023 gave release 1.1 the figures of release 1.0 (run 019) for timing
+in both modes, the outline, utilization, SLVT share, clock tree, routing
+and DRC, scan chains, coverage and mutants. The same run signed off
+release 1.0 again with the figures of run 019. These figures differ:
+
+=====================================  ===============  ============================  =============
+target                                 limit            release 1.1 (run 023)         1.0 (run 019)
+=====================================  ===============  ============================  =============
+sustained rate, 16,384-pixel window    <= 27,306 cyc.   23,405 cycles (0.70 px/cyc)   23,416 cycles
+of the reference frame                                  on the RTL and on the final
+                                                        netlist
+static IR drop per rail                <= 3%            2.22%                         2.24%
+cells after synthesis                  about 50,000     66,841, of the patched RTL    66,655
+=====================================  ===============  ============================  =============
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -544,9 +991,30 @@ only)::
 a chip grid on Pad and checks each. A rotation by 90 degrees is not
 supported.
 
-What was not checked
-~~~~~~~~~~~~~~~~~~~~
+Make targets
+~~~~~~~~~~~~
 
+==============================  ===========================================================
+target                          does
+==============================  ===========================================================
+``make signoff-eco``            release 1.1: the ECO, its sign-off, own checks, the 1.0
+                                bench on its netlist (which must fail on the falloff
+                                cases), the slack table at the changed endpoints, and the
+                                hand-off views (``ECO_SIGNOFF_ARGS``)
+``make eco-src``,               the patched copy of the sources, its synthesis, and the ECO
+``eco-synth``, ``eco``          on the 1.0 routed database
+``make eco-endpoints``          slack before and after at the changed endpoints
+``make eco-picture``            the close-up of the ECO's nets
+==============================  ===========================================================
+
+Open points and what was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The two-flop synchronizers give one block an MTBF of 0.64 years at SS
+  with the tau and T0 measured in run 033 (1.2e11 years at TT), under the
+  1e9 years that the integration notes aim at. A chip that needs it should
+  take the 1.2 GHz grade's release 2.1, whose synchronizers have three
+  flops, or run the block at TT or better.
 - The estimates of release 1.0 stand: power (70.9 mW on the 1.1 workload,
   54.5 mW of it in the SRAMs) and IR drop (2.22%) rest on the SRAMs'
   typical-only views.
@@ -560,6 +1028,9 @@ What was not checked
   and then writes 256, what 1.0 stored; regenerating the cases with the
   1.1 model would keep the old entry instead.
 - The kit has no antenna rules, so the new wires got no antenna check.
+- Release 1.0's other points below hold for release 1.1 as well: the
+  ``advance`` source away from the notch corner, one SPEF for every
+  corner, and the SRAMs without layout.
 
 Release 1.0
 -----------
@@ -577,15 +1048,22 @@ Contents
 
 The release is the frozen RTL (since commit ``e4c02d7``), its constraints
 for function and shift mode, and the layout that the flow builds from them
-on the fixed L-shaped outline. The layout carries 825 spare cells for
-metal-only changes, and its nine scan chains are ordered along the clock
-tree. The hand-off views are build products and are not in the
-repository. They are rebuilt from the release commit by::
+on the fixed L-shaped outline. The layout carries 825 spare cells in 24
+groups for metal-only changes. Its nine scan chains are ordered along the
+clock tree, which took the hold buffers from 11,627 to 4,184 (run 018,
+which also gives the worst paths, the ``advance`` net and the broadcast
+nets). The hand-off views are build products and are not in the repository.
+They are rebuilt from the release commit by::
 
     make signoff SIGNOFF_ARGS=--release
 
 or, once the flow has run, by ``make handoff check-handoff``. Both leave
 them in ``build/handoff``.
+
+.. image:: images/routed.png
+   :width: 240
+
+The routed layout of release 1.0.
 
 ======================  ==============================================  ===========
 view                    file                                            bytes
@@ -644,6 +1122,29 @@ gate-level runs, clock-domain crossings, LVS, the power grid and the
 electrical limits passed as well. The project's own rules (clock skew and
 insertion delay budgets, utilization of the L, SLVT share) are derived in
 the integration notes and the specification.
+
+Make targets
+~~~~~~~~~~~~
+
+The report targets below work on release 1.0's layout by default. Releases
+2.0, 2.1 and 3.0 have the hold, clock and picture targets under their own
+prefix (``make grade-hold-report``, ``lp-clock-report``, ...).
+
+==============================  ===========================================================
+target                          does
+==============================  ===========================================================
+``make handoff-ports``          port timing of both modes at SS and FF
+``make hold-report``            hold buffers by kind of path, scan neighbours' clock
+                                arrival and distance
+``make path-report``            worst paths, ``advance`` and the broadcast nets of the last
+                                sign-off run
+``make clock-report``           skew, insertion delay and clock-pin slew at every corner
+``make picture-routed``         the picture of release 1.0's routed layout above
+``run_front_end.sh``            the front-end units of ``make -C tests/unit`` on their own
+(in ``tests/unit``)
+``run_mutants.py``              the four tag-array mutants against the tile fetch unit
+(in ``tests/unit``)             runs, each expected to fail
+==============================  ===========================================================
 
 Estimates and what was not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
