@@ -44,11 +44,9 @@ Failed attempts
 ---------------
 
 The first attempt took the request's reset from ``net4360``, the reset
-leaf at its stage 2. The router warned::
-
-    [INFO DRT-9862] 3 nets go on from parts of the wires that an incremental global route took off.
-
-and a comparison of the DEF's wires and vias above M5 with release 1.1's
+leaf at its stage 2. The router's log said that it had continued three
+nets from parts of wires that the incremental global route took off (its
+message is in ``tools/README.rst``), and a comparison of the DEF's wires and vias above M5 with release 1.1's
 found one changed net, ``net4360``, whose vias to M6 were gone. A net that
 gains a pin is routed again by the incremental global route, which took
 its wire off the held layers and rerouted it on M2 to M5. The script now
