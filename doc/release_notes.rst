@@ -112,7 +112,8 @@ FF      ``spare_area17_flop_0``       +808.8 / +18.5    +442.7 / +31.9
 In 1.1 the spare flops only fed the next flop of their scan chain. The
 reset now passes a spare NOR2 and inverter ahead of the root inverter,
 which costs its paths 69 ps at SS, and the third flop starts the tightest
-of them (+76.9 ps). Shift mode keeps over 9.1 ns of setup, and its hold is
+of them (+76.9 ps). The worst hold from the reset's stage 2 is now at the
+moved scan input (+11.7 ps at FF). Shift mode keeps over 9.1 ns of setup, and its hold is
 that of function mode.
 
 MTBF before and after
@@ -228,7 +229,10 @@ Open points and what was not checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Hold at FF on the paths from the reset's stage 2 fell from +48.4 to
-  +11.7 ps. The worst endpoint of those paths was not traced.
+  +11.7 ps, at the moved scan input ``u_coord.pixel[25]/SI``, which
+  stage 2 now drives without the reset tree's six cells. The third flop's
+  ``D`` follows with +17.1 ps. Both are above the block's worst hold
+  (+9.4 ps), but no spare delay cell was added to widen them.
 - The reset tree's paths from the third flop keep +76.9 ps at SS, the
   least of the paths that the change touches.
 - The ``pclk`` side's core reset synchronizer keeps 1.1's far first-stage

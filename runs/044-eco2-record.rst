@@ -69,9 +69,10 @@ which costs them 69 ps at SS, and the third flop starts the tightest of
 them (+76.9 ps into the reset tree). The request's core logic moved from
 stage 2 to the third flop with 21 ps less, since the spare flop drives
 them over a longer wire. Hold at FF from the reset's stage 2 fell to
-+11.7 ps. Its new short paths are the spare inverter into the third flop
-and the moved scan input; the table does not say which of them is the
-worst, and we did not trace it. Shift mode keeps over 9.1 ns of setup.
++11.7 ps, at the moved scan input ``u_coord.pixel[25]/SI``, which stage 2
+now drives directly (0.9 ps of wire, against six cells of the reset tree
+before). The third flop's ``D`` through the spare inverter follows with
++17.1 ps. Shift mode keeps over 9.1 ns of setup.
 
 The own checks on the ECO's layout passed: scan shift through the nine
 chains (order, length and polarity as in 1.1), the four-state reset check
