@@ -371,7 +371,7 @@ T4    Release 1.1 used all six NAND2s of the      minor     The reset's function
       root driver.                                          keeps its size.
 E1    A net that gains a pin is routed again by   serious   The third flop's reset comes from the reset      run 043; the sign-off's ``frozen`` check, and
       the incremental global route, which took              tree's net nearest the request's stage 2 that    the script stops (FLW-0742) before joining a
-      the M6 and M7 wire off ``net4360``, the               has the reset's polarity and no wire above M5.   net with wire above M5
+      the wire above M5 off ``net4360``, the                has the reset's polarity and no wire above M5.   net with wire above M5
       reset leaf at the request's stage 2.                  No net with wire above M5 takes a new pin.
 E2    The ``pclk`` side's first stage must leave  serious   A pin that leaves a net takes with it only the   run 043; the script stops if a cut would remove
       ``net6209``, a reset leaf whose wire to it            branch of wire that served it alone (6 of 131    wire above M5 (FLW-0735), and the ``frozen``
