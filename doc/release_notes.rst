@@ -24,9 +24,15 @@ APB timing, and the specification, Clocks and resets).
 Its figures are those of the record run 044 (``runs/044-eco2-record.rst``)
 on the layout of commit ``cc62198``: ``SIGNOFF PASS`` with 29 checks, and
 30 with the figures compared in the plain run that followed.
-The release run 045, ``make signoff`` on a fresh clone of commit
-``6c9860b`` with an empty build folder, was started to rebuild and sign
-off all six levels.
+It was built from commit ``6c9860b`` by ``make signoff`` in a fresh clone
+with an empty build folder in 147 minutes (run 045,
+``runs/045-release-1.2.rst``). That target rebuilt and signed off releases
+1.0 and 1.1, applied the ECO on 1.1's database and signed off release 1.2
+with the release bars: ``SIGNOFF PASS`` with 30 checks, the figures record
+of run 044 compared, every own check passing, the views equal to run
+044's byte for byte, the abstract equal to 1.1's and the GDS view equal to
+the released checksum. It then rebuilt and signed off releases 2.0, 2.1
+and 3.0. Nothing is listed in ``signoff/pending``.
 
 The change
 ~~~~~~~~~~
@@ -185,7 +191,8 @@ same bytes, and ``make check-gds-checksum`` holds it to
 ``eco2/wrp.gds.sha256``. Release 1.1's GDS view carries its write time
 and differs on a rebuild there only.
 
-SHA-256 of the views of run 044, from ``build/eco2/handoff/MANIFEST``::
+SHA-256 of the views of runs 044 and 045, from
+``build/eco2/handoff/MANIFEST``::
 
     file                    bytes  sha256
     wrp.gds             124201994  2cf6dd8ccdf305906dfc6ea1c6a86928381f33d29c3200388fe0d792da0e17fe
@@ -861,9 +868,11 @@ with an empty build folder in 51 minutes (run 023,
 GDS and signed it off, applied the ECO, and signed off release 1.1 with the
 release bars: ``SIGNOFF PASS`` with 30 checks, the figures record compared,
 every own check passing on both layouts, and the 1.1 views built and held
-to the layout. Nothing is listed in ``signoff/pending``. Runs 031, 038 and
-042 rebuilt and signed off releases 1.0 and 1.1 again, from commits
-``f468e9b``, ``e5b0543`` and ``440f528``, with the same figures.
+to the layout. Nothing is listed in ``signoff/pending``. Runs 031, 038,
+042 and 045 rebuilt and signed off releases 1.0 and 1.1 again, from
+commits ``f468e9b``, ``e5b0543``, ``440f528`` and ``6c9860b``, with the
+same figures. Release 1.2 replaces 1.1 for a chip that needs the MTBF
+target.
 
 The change
 ~~~~~~~~~~

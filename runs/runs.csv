@@ -43,3 +43,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 042,042-release-3.0.rst,GDS and the five sign-offs (make signoff; 1.1 2.0 2.1 3.0 --release),19.5,0.0,8.7,,0,14547
 043,043-eco2-synchronizers.rst,ECO routed and trial sign-off of release 1.2 (first attempt moved wire above M5; then scan chain 4 broken; both fixed),18.8,0.0,9.4,0,0,14583
 044,044-eco2-record.rst,ECO whole sign-off of release 1.2 (--record; then plain),18.8,0.0,9.4,0,0,14583
+045,045-release-1.2.rst,GDS and the six sign-offs (make signoff; 1.1 1.2 2.0 2.1 3.0 --release),18.8,0.0,9.4,0,0,14583
