@@ -211,4 +211,4 @@ check-fails:
 include flow/handoff.mk
 include eco/eco.mk
 include grade1200/grade.mk grade1200/dropin.mk grade1200lp/lp.mk compact/compact.mk
-include eco2/eco2.mk
+include eco2/eco2.mk fixes/fixes.mk

@@ -75,19 +75,21 @@ compact-check-floorplan-targets:
 COMPACT_SIGNOFF_ARGS ?= --release
 COMPACT_SIGNOFF = $(COMPACT_DIR)/signoff-full
 COMPACT_CHECKS = build/checks/compact
-COMPACT_HANDOFF = HANDOFF_DIR=$(COMPACT_DIR)/handoff HANDOFF_STAGES=$(COMPACT_STAGES) \
-  HANDOFF_CONSTRAINTS=$(COMPACT_SRC)/constraints
+COMPACT_HANDOFF = HANDOFF_DIR=$(COMPACT_DIR)/handoff HANDOFF_STAGES=$(COMPACT_FIX_STAGES) \
+  HANDOFF_CONSTRAINTS=$(COMPACT_FIX_SRC)/constraints
 
 .PHONY: signoff-compact compact-handoff
 signoff-compact: compact-finish
+	$(MAKE) --no-print-directory compactfix compactfix-synth
 	status=0; \
 	signoff run signoff/wrp_1200_compact.toml --out $(COMPACT_SIGNOFF) $(COMPACT_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory compact-check-floorplan CHECK_DEF=$(COMPACT_STAGES)/3_place.def || status=1; \
 	$(MAKE) --no-print-directory compact-check-floorplan-targets || status=1; \
-	$(MAKE) --no-print-directory compact-clock-report || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_PLACED=$(COMPACT_STAGES)/6_final.odb SCAN_WORK=$(COMPACT_CHECKS)/scan \
-	  || status=1; \
-	$(MAKE) --no-print-directory check-reset RESET_RTL="$(sort $(wildcard $(COMPACT_SRC)/rtl/*.sv))" \
+	$(MAKE) --no-print-directory compact-clock-report CLOCK_DB=$(COMPACT_FIX_STAGES)/6_final.odb \
+	  CLOCK_SPEF=$(COMPACT_FIX_STAGES)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_PLACED=$(COMPACT_FIX_STAGES)/6_final.odb \
+	  SCAN_WORK=$(COMPACT_CHECKS)/scan || status=1; \
+	$(MAKE) --no-print-directory check-reset RESET_RTL="$(sort $(wildcard $(COMPACT_FIX_SRC)/rtl/*.sv))" \
 	  RESET_WORK=$(COMPACT_CHECKS)/reset || status=1; \
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(COMPACT_SIGNOFF)/layout/final.v || status=1; \
 	$(MAKE) --no-print-directory compact-handoff || status=1; \

@@ -1,27 +1,27 @@
 {
   "top": "wrp",
   "files": [
-    "build/compact/src/rtl/wrp_pkg.sv",
-    "build/compact/src/rtl/wrp.sv",
-    "build/compact/src/rtl/wrp_apb_bridge.sv",
-    "build/compact/src/rtl/wrp_axi_rd.sv",
-    "build/compact/src/rtl/wrp_bank_queue.sv",
-    "build/compact/src/rtl/wrp_bank_read.sv",
-    "build/compact/src/rtl/wrp_bilinear.sv",
-    "build/compact/src/rtl/wrp_clock_gate.sv",
-    "build/compact/src/rtl/wrp_composite.sv",
-    "build/compact/src/rtl/wrp_coord_gen.sv",
-    "build/compact/src/rtl/wrp_falloff.sv",
-    "build/compact/src/rtl/wrp_lookahead.sv",
-    "build/compact/src/rtl/wrp_mesh_blend.sv",
-    "build/compact/src/rtl/wrp_pix_out.sv",
-    "build/compact/src/rtl/wrp_raster.sv",
-    "build/compact/src/rtl/wrp_regs.sv",
-    "build/compact/src/rtl/wrp_reset_sync.sv",
-    "build/compact/src/rtl/wrp_sram_256x128.sv",
-    "build/compact/src/rtl/wrp_sram_256x64.sv",
-    "build/compact/src/rtl/wrp_sync.sv",
-    "build/compact/src/rtl/wrp_tile_fetch.sv"
+    "build/fixes/compact/src/rtl/wrp_pkg.sv",
+    "build/fixes/compact/src/rtl/wrp.sv",
+    "build/fixes/compact/src/rtl/wrp_apb_bridge.sv",
+    "build/fixes/compact/src/rtl/wrp_axi_rd.sv",
+    "build/fixes/compact/src/rtl/wrp_bank_queue.sv",
+    "build/fixes/compact/src/rtl/wrp_bank_read.sv",
+    "build/fixes/compact/src/rtl/wrp_bilinear.sv",
+    "build/fixes/compact/src/rtl/wrp_clock_gate.sv",
+    "build/fixes/compact/src/rtl/wrp_composite.sv",
+    "build/fixes/compact/src/rtl/wrp_coord_gen.sv",
+    "build/fixes/compact/src/rtl/wrp_falloff.sv",
+    "build/fixes/compact/src/rtl/wrp_lookahead.sv",
+    "build/fixes/compact/src/rtl/wrp_mesh_blend.sv",
+    "build/fixes/compact/src/rtl/wrp_pix_out.sv",
+    "build/fixes/compact/src/rtl/wrp_raster.sv",
+    "build/fixes/compact/src/rtl/wrp_regs.sv",
+    "build/fixes/compact/src/rtl/wrp_reset_sync.sv",
+    "build/fixes/compact/src/rtl/wrp_sram_256x128.sv",
+    "build/fixes/compact/src/rtl/wrp_sram_256x64.sv",
+    "build/fixes/compact/src/rtl/wrp_sync.sv",
+    "build/fixes/compact/src/rtl/wrp_tile_fetch.sv"
   ],
   "inc": [],
   "clocks": [
@@ -88,7 +88,7 @@
   "flow": {
     "config": "build/compact/src/flow/config.mk",
     "sdc": [
-      "build/compact/src/constraints/wrp_func.sdc"
+      "build/fixes/compact/src/constraints/wrp_func.sdc"
     ]
   },
   "goal": {

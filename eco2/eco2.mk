@@ -3,18 +3,21 @@
 
 ECO2_DIR ?= build/eco2
 ECO2_SRC = $(ECO2_DIR)/src
-ECO2_PATCHES = $(sort $(wildcard eco2/*.patch))
+ECO2_PATCHES = eco2/rtl.patch eco2/tests.patch eco2/fixes.patch
 
 .PHONY: eco2-src
 
 # written in a scratch folder and copied over by content, as release 2.1's copy
 eco2-src: $(ECO2_SRC)/.patched
 
-$(ECO2_SRC)/.patched: $(ECO_SRC)/.patched $(ECO2_PATCHES) eco2/eco2.mk
+$(ECO2_SRC)/.patched: $(ECO_SRC)/.patched $(ECO2_PATCHES) eco2/eco2.mk constraints/wrp_func.sdc \
+  constraints/wrp_shift.sdc
 	rm -rf $(ECO2_DIR)/src.new
 	mkdir -p $(ECO2_DIR)/src.new $(ECO2_SRC)
 	cd $(ECO_SRC) && cp -r . $(abspath $(ECO2_DIR))/src.new/
 	rm -f $(ECO2_DIR)/src.new/.patched
+	mkdir -p $(ECO2_DIR)/src.new/constraints
+	cp constraints/wrp_func.sdc constraints/wrp_shift.sdc $(ECO2_DIR)/src.new/constraints/
 	for p in $(ECO2_PATCHES); do \
 	  patch --quiet --no-backup-if-mismatch -p1 -d $(ECO2_DIR)/src.new < $$p || exit 1; \
 	done

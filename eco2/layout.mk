@@ -1,5 +1,6 @@
-# Release 1.2 layout: the synchronizer change as a metal-only ECO on release
-# 1.1's routed database, which make rebuilds exactly.
+# Release 1.2 layout: the synchronizer change and then the link valids'
+# change, as metal-only ECOs on release 1.1's routed database, which make
+# rebuilds exactly.
 
 ECO2_DIR ?= build/eco2
 ECO2_WORK = $(ECO2_DIR)/flow
@@ -13,14 +14,19 @@ ECO2_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: eco2 eco2-route
 
 # The start is release 1.1's final database with its parasitics, which the
-# ECO reads to choose each third flop.
-$(ECO2_STAGES)/6_1_fill.odb: $(ECO_STAGES)/6_final.odb $(ECO_STAGES)/6_final.sdc flow/scripts/eco_sync.tcl
+# synchronizer change reads to choose each third flop. The link valids'
+# change follows on its result.
+ECO2_SCRIPTS = $(addprefix flow/scripts/,eco_wiring.tcl eco_sync.tcl eco_link_reset.tcl)
+$(ECO2_STAGES)/6_1_fill.odb: $(ECO_STAGES)/6_final.odb $(ECO_STAGES)/6_final.sdc $(ECO2_SCRIPTS)
 	mkdir -p $(ECO2_STAGES)
 	rm -f $(ECO2_STAGES)/6_*
 	cp $(ECO_STAGES)/6_final.odb $(ECO2_STAGES)/6_0_start.odb
 	cp $(ECO_STAGES)/6_final.sdc $(ECO2_STAGES)/6_0_start.sdc
 	cp $(ECO_STAGES)/6_final.spef $(ECO2_STAGES)/6_0_start.spef
 	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_sync.tcl RUN_LOG_NAME_STEM=6_0_eco
+	mv $(ECO2_STAGES)/6_1_fill.odb $(ECO2_STAGES)/6_0_sync.odb
+	ECO_START=6_0_sync.odb ECO_FREE_LAYERS="M1 M2 M3 M4 M5" ECO_ROUTING_LAYERS=M2-M5 \
+	  $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_link_reset.tcl RUN_LOG_NAME_STEM=6_0_link
 	test -f $@
 	cp $(ECO_STAGES)/6_final.sdc $(ECO2_STAGES)/6_1_fill.sdc
 	cp $(ECO_STAGES)/6_final.sdc $(ECO2_STAGES)/6_final.sdc

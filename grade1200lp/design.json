@@ -1,27 +1,27 @@
 {
   "top": "wrp",
   "files": [
-    "build/grade1200lp/src/rtl/wrp_pkg.sv",
-    "build/grade1200lp/src/rtl/wrp.sv",
-    "build/grade1200lp/src/rtl/wrp_apb_bridge.sv",
-    "build/grade1200lp/src/rtl/wrp_axi_rd.sv",
-    "build/grade1200lp/src/rtl/wrp_bank_queue.sv",
-    "build/grade1200lp/src/rtl/wrp_bank_read.sv",
-    "build/grade1200lp/src/rtl/wrp_bilinear.sv",
-    "build/grade1200lp/src/rtl/wrp_clock_gate.sv",
-    "build/grade1200lp/src/rtl/wrp_composite.sv",
-    "build/grade1200lp/src/rtl/wrp_coord_gen.sv",
-    "build/grade1200lp/src/rtl/wrp_falloff.sv",
-    "build/grade1200lp/src/rtl/wrp_lookahead.sv",
-    "build/grade1200lp/src/rtl/wrp_mesh_blend.sv",
-    "build/grade1200lp/src/rtl/wrp_pix_out.sv",
-    "build/grade1200lp/src/rtl/wrp_raster.sv",
-    "build/grade1200lp/src/rtl/wrp_regs.sv",
-    "build/grade1200lp/src/rtl/wrp_reset_sync.sv",
-    "build/grade1200lp/src/rtl/wrp_sram_256x128.sv",
-    "build/grade1200lp/src/rtl/wrp_sram_256x64.sv",
-    "build/grade1200lp/src/rtl/wrp_sync.sv",
-    "build/grade1200lp/src/rtl/wrp_tile_fetch.sv"
+    "build/fixes/lp/src/rtl/wrp_pkg.sv",
+    "build/fixes/lp/src/rtl/wrp.sv",
+    "build/fixes/lp/src/rtl/wrp_apb_bridge.sv",
+    "build/fixes/lp/src/rtl/wrp_axi_rd.sv",
+    "build/fixes/lp/src/rtl/wrp_bank_queue.sv",
+    "build/fixes/lp/src/rtl/wrp_bank_read.sv",
+    "build/fixes/lp/src/rtl/wrp_bilinear.sv",
+    "build/fixes/lp/src/rtl/wrp_clock_gate.sv",
+    "build/fixes/lp/src/rtl/wrp_composite.sv",
+    "build/fixes/lp/src/rtl/wrp_coord_gen.sv",
+    "build/fixes/lp/src/rtl/wrp_falloff.sv",
+    "build/fixes/lp/src/rtl/wrp_lookahead.sv",
+    "build/fixes/lp/src/rtl/wrp_mesh_blend.sv",
+    "build/fixes/lp/src/rtl/wrp_pix_out.sv",
+    "build/fixes/lp/src/rtl/wrp_raster.sv",
+    "build/fixes/lp/src/rtl/wrp_regs.sv",
+    "build/fixes/lp/src/rtl/wrp_reset_sync.sv",
+    "build/fixes/lp/src/rtl/wrp_sram_256x128.sv",
+    "build/fixes/lp/src/rtl/wrp_sram_256x64.sv",
+    "build/fixes/lp/src/rtl/wrp_sync.sv",
+    "build/fixes/lp/src/rtl/wrp_tile_fetch.sv"
   ],
   "inc": [],
   "clocks": [
@@ -88,7 +88,7 @@
   "flow": {
     "config": "build/grade1200lp/src/flow/config.mk",
     "sdc": [
-      "build/grade1200lp/src/constraints/wrp_func.sdc"
+      "build/fixes/lp/src/constraints/wrp_func.sdc"
     ]
   },
   "goal": {

@@ -67,18 +67,20 @@ $(addprefix lp-,$(GRADE_TARGETS)): lp-%: lp-synth $(GRADE_PINS)
 LP_SIGNOFF_ARGS ?= --release
 LP_SIGNOFF = $(LP_DIR)/signoff-full
 LP_CHECKS = build/checks/grade1200lp
-LP_HANDOFF = HANDOFF_DIR=$(LP_DIR)/handoff HANDOFF_STAGES=$(LP_STAGES) \
-  HANDOFF_CONSTRAINTS=$(LP_SRC)/constraints
+LP_HANDOFF = HANDOFF_DIR=$(LP_DIR)/handoff HANDOFF_STAGES=$(LP_FIX_STAGES) \
+  HANDOFF_CONSTRAINTS=$(LP_FIX_SRC)/constraints
 
 .PHONY: signoff-lp lp-handoff
 signoff-lp: lp-finish
+	$(MAKE) --no-print-directory lpfix lpfix-synth
 	status=0; \
 	signoff run signoff/wrp_1200_lp.toml --out $(LP_SIGNOFF) $(LP_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory lp-check-floorplan CHECK_DEF=$(LP_STAGES)/3_place.def || status=1; \
-	$(MAKE) --no-print-directory lp-clock-report || status=1; \
-	$(MAKE) --no-print-directory check-scan SCAN_PLACED=$(LP_STAGES)/6_final.odb SCAN_WORK=$(LP_CHECKS)/scan \
+	$(MAKE) --no-print-directory lp-clock-report CLOCK_DB=$(LP_FIX_STAGES)/6_final.odb \
+	  CLOCK_SPEF=$(LP_FIX_STAGES)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory check-scan SCAN_PLACED=$(LP_FIX_STAGES)/6_final.odb SCAN_WORK=$(LP_CHECKS)/scan \
 	  || status=1; \
-	$(MAKE) --no-print-directory check-reset RESET_RTL="$(sort $(wildcard $(LP_SRC)/rtl/*.sv))" \
+	$(MAKE) --no-print-directory check-reset RESET_RTL="$(sort $(wildcard $(LP_FIX_SRC)/rtl/*.sv))" \
 	  RESET_WORK=$(LP_CHECKS)/reset || status=1; \
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=$(LP_SIGNOFF)/layout/final.v || status=1; \
 	$(MAKE) --no-print-directory lp-handoff || status=1; \

@@ -31,23 +31,28 @@ step() {
   fi
 }
 
-# patched sources of releases 1.1, 1.2, 2.0, 2.1 and 3.0
+# patched sources of releases 1.1, 1.2, 2.0, 2.1 and 3.0, and the mended
+# copies of 2.1 and 3.0
 step eco-source make eco-src
 step eco2-source make eco2-src
 step grade-source make grade-src
 step lp-source make lp-src
 step compact-source make compact-src
+step fixes-source make lpfix-src compactfix-src
 
 # Function: lock, design, bench, coverage and mutants of releases 1.0, 1.1
 # and 2.1, and the models' own tests, in two groups. Releases 2.0 and 3.0 run
 # the same bench as 2.1, so they keep only their lock and design checks here.
 # Release 1.2 runs 1.1's bench on its own RTL, and its unit testbenches.
+# The link and shift checks run on 1.2's and the mended 2.1's RTL, and must
+# fail on 1.1's and on 2.1's as first issued.
 function_group_first() {
   step signoff-function signoff run signoff/wrp.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
   step model python3 -m pytest -q tests/model
   step signoff-grade-lock signoff run signoff/wrp_1200.toml --only lock,design --out build/signoff-grade-ci
   step signoff-compact-lock signoff run signoff/wrp_1200_compact.toml --only lock,design --out build/signoff-compact-ci
-  step lp-units make -j2 lp-units
+  step lp-units make -j2 lpfix-units
+  step fixes-checks make fixes-checks
   step signoff-eco2-function signoff run signoff/wrp_eco2.toml --only lock,design,bench --out build/signoff-eco2-ci
 }
 
@@ -56,6 +61,7 @@ function_group_second() {
     --out build/signoff-eco-ci
   step eco-model python3 -m pytest -q build/eco/src/tests/model
   step eco2-units make -j2 eco2-units
+  step fixes-checks-fails make fixes-checks-fails
   step signoff-lp-function signoff run signoff/wrp_1200_lp.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff-lp-ci
 }

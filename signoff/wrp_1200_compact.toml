@@ -4,20 +4,21 @@ patience = 3
 
 # Release 3.0, the 1.2 GHz grade on the next chip's compact outline: release
 # 2.1's RTL, constraints and bench, on a 235.44 um die with the same pin order
-# on each edge and the same M9 grid. The RTL is the copy that make
-# compact-src writes.
+# on each edge and the same M9 grid, and the link valids cleared by rst_n in
+# spare cells on that layout. The RTL and constraints are the copy that make
+# compactfix-src writes.
 [files]
-synth = "build/compact/synth/wrp.v"
-def = "build/compact/flow/results/asap7/wrp/base/6_final.def"
-gds = "build/compact/flow/results/asap7/wrp/base/6_final.gds"
+synth = "build/fixes/compact/synth/wrp.v"
+def = "build/compact/flow/results/asap7/wrp/fixes/6_final.def"
+gds = "build/compact/flow/results/asap7/wrp/fixes/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["build/compact/src/constraints/wrp_func.sdc"]
+sdc = ["build/fixes/compact/src/constraints/wrp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/wrp_shift.sdc"]
+sdc = ["build/fixes/compact/src/constraints/wrp_shift.sdc"]
 
 # Clocks, resets and scan ports have no budget in function mode. They are
 # driven and loaded as the interfaces are, and the idle scan ports get half

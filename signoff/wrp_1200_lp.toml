@@ -4,20 +4,21 @@ patience = 3
 
 # Release 2.1, the 1.2 GHz grade with its power recovered: release 2.0 with
 # the SRAM clocks gated and redundant bank reads skipped, on the same
-# outline, pins and grid. The RTL is the patched copy that make lp-src
+# outline, pins and grid, and the link valids cleared by rst_n in spare cells
+# on that layout. The RTL and constraints are the copy that make lpfix-src
 # writes; the bench is release 1.1's, unchanged.
 [files]
-synth = "build/grade1200lp/synth/wrp.v"
-def = "build/grade1200lp/flow/results/asap7/wrp/base/6_final.def"
-gds = "build/grade1200lp/flow/results/asap7/wrp/base/6_final.gds"
+synth = "build/fixes/lp/synth/wrp.v"
+def = "build/grade1200lp/flow/results/asap7/wrp/fixes/6_final.def"
+gds = "build/grade1200lp/flow/results/asap7/wrp/fixes/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["build/grade1200lp/src/constraints/wrp_func.sdc"]
+sdc = ["build/fixes/lp/src/constraints/wrp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/wrp_shift.sdc"]
+sdc = ["build/fixes/lp/src/constraints/wrp_shift.sdc"]
 
 # Clocks, resets and scan ports have no budget in function mode. They are
 # driven and loaded as the interfaces are, and the idle scan ports get half

@@ -3,8 +3,9 @@ design = "eco2/design.json"
 patience = 3
 
 # Release 1.2: release 1.1's routed block with a third flop on the request
-# and rst_n synchronizers into clk, made from spare cells. The RTL and bench
-# are the patched copy that make eco2-src writes.
+# and rst_n synchronizers into clk, and the link valids cleared by rst_n,
+# made from spare cells. The RTL, constraints and bench are the patched copy
+# that make eco2-src writes.
 [files]
 synth = "build/eco2/synth/wrp.v"
 def = "build/eco2/flow/results/asap7/wrp/eco2/6_final.def"
@@ -18,11 +19,11 @@ reason = "a metal-only change on release 1.1: the cells, pins, outline and clock
 
 [[mode]]
 name = "func"
-sdc = ["constraints/wrp_func.sdc"]
+sdc = ["build/eco2/src/constraints/wrp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/wrp_shift.sdc"]
+sdc = ["build/eco2/src/constraints/wrp_shift.sdc"]
 
 # Clocks, resets and scan ports have no budget in function mode. They are
 # driven and loaded as the interfaces are, and the idle scan ports get half
