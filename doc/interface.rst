@@ -84,7 +84,10 @@ address     register            access  fields
 All fields not listed read 0 and ignore writes. Every register resets to 0.
 ``STATUS.IDLE`` is a status, not a stored bit: it reads 0 while the core is
 in reset and 1 from the first cycle after the reset in which the block has
-nothing in flight.
+nothing in flight. ``STATUS.FRAME_ACTIVE`` is 1 from a frame start, the wait
+for the previous frame's last pixel included, until that frame's last pixel
+has left the block. ``FRAME_COUNT`` counts a frame once its last pixel has
+left the block.
 
 Responses
 ~~~~~~~~~
@@ -96,7 +99,8 @@ read or write of a listed register              OKAY
 write of a shadowed register while ``COMMIT``   ``apb_pslverr``; nothing changes
 is set
 access to an unlisted address                   ``apb_pslverr``; reads return 0
-any access while the core is in reset           ``apb_pslverr`` at once; reads return 0
+any access while the core is in reset           ``apb_pslverr`` after two wait states;
+                                                reads return 0
 write of ``FRAME_COUNT``                        ``apb_pslverr``; nothing changes
 write of ``FALLOFF[i]`` with ``wdata[8:0]``     ``apb_pslverr``; the entry keeps its
 above 256                                       value (release 1.1; 1.0 stored 256)
@@ -108,16 +112,19 @@ whether it is refused. A write refused for two reasons (above 256 while
 software fault, which release 1.1 reports where release 1.0 hid it by the
 clamp; every other register and response is the same in both.
 
+With the core out of reset, every transfer takes five wait states (seven
+``pclk`` cycles with the setup phase) in every release, which is the round
+trip of the request and its acknowledge through the two clock domains. In
+releases 1.2 and 2.1 the request passes three flops into ``clk`` instead of
+two, and the added ``clk`` cycle stays inside the five wait states.
+
 The core's reset state reaches the APB side through a two-flop
-synchronizer, so "while the core is in reset" is as seen from ``pclk``: a
-transfer that starts within two ``pclk`` cycles of a change of ``rst_n`` may
-see either state. An APB transfer takes at least the round trip through the two clock
-domains, about four ``pclk`` cycles; ``apb_pready`` is low until then.
-In releases 2.1 and 1.2 the request passes three flops into ``clk``, so
-every transfer takes one ``clk`` cycle longer. The core reset of these two
-releases still asserts two ``clk`` cycles after ``rst_n`` falls but ends
-one cycle later, three cycles after ``rst_n`` rises, and ``pclk`` sees
-both changes one ``clk`` cycle later.
+synchronizer, so "while the core is in reset" is as seen from ``pclk``. In
+every release a transfer that starts more than two ``pclk`` cycles after a
+change of ``rst_n`` (either edge) sees the new state, and one that starts
+earlier may see either. The core reset of releases 1.2 and 2.1 still
+asserts two ``clk`` cycles after ``rst_n`` falls but ends one cycle later,
+three cycles after ``rst_n`` rises.
 
 Requests that meet
 ------------------

@@ -66,8 +66,8 @@ Mesh blend
 
 Four calibration meshes lie in memory at ``MESH_BASE0`` to ``MESH_BASE3``.
 Mesh ``m`` holds vertex ``(c, r)`` as one 64-bit little-endian word at byte
-address ``MESH_BASEm + 512 r + 8 c``. The word holds four signed 12.4
-components:
+address ``MESH_BASEm + 512 r + 8 c``, a sum that wraps at 2\ :sup:`32` like
+the tile address. The word holds four signed 12.4 components:
 
 ==========  ================================
 bits        component
@@ -148,10 +148,11 @@ source coordinates, in 1/64 pixel of each layer's own image, are::
 
 so the periphery, stored at half resolution, is sampled at half scale and
 upsampled. Each coordinate is then clamped at 0 from below. No upper clamp
-is needed: the largest value that legal parameters give is 25,536 for the
-inset (383 pixels plus 16 of displacement) and 64,992 for the periphery
-(half of 2,015 pixels plus 16). Its integer part ``i = s >> 6`` (at most
-1,015) and its fraction ``f = s & 63`` go to the tile fetch and the filter.
+is needed, because the largest value that legal parameters give is 25,536
+for the inset (383 pixels plus 16 of displacement), and for the periphery
+64,992 across (half of 2,015 pixels plus 16) and 65,984 down (half of 2,046
+lines plus 16). The integer part ``i = s >> 6`` of a coordinate (at most
+1,031) and its fraction ``f = s & 63`` go to the tile fetch and the filter.
 
 A pixel outside the inset window makes no inset lookup, reads no inset
 bank, and takes an inset colour of 0 and a weight of 0.
@@ -264,10 +265,15 @@ Lookahead
 
 Between resolve and the bank address stage every pixel passes a delay line
 of ``D = 64`` entries. It moves only with ``advance``, so the time from
-lookup to bank read is at least ``D`` cycles. That covers an unloaded fill
-at the reference latency (about 60 cycles from the lookup to the last beat
-written). Under load a fill can take longer, and the pixel then waits at
-bank read (see Performance).
+lookup to bank read is at least ``D`` cycles. That covers a fill at the
+reference latency with no other fill in flight (about 60 cycles from the
+lookup to the last beat written). Even so, pixel reads of the fill's banks
+delay it, because a beat waits in its queue while its bank is read. The
+pixels that reach bank read meanwhile can hold the fill's last beats in the
+queues (from release 2.1 most of their reads are skipped), so the first
+pixel that needs the fill can still wait a few cycles at bank read. Under
+load a fill can take longer, and the pixel then waits at bank read (see
+Performance).
 
 Tile slots and the gradient bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,7 +292,10 @@ and the pipeline cannot hang.
 Note that the tile fetch keeps four free slots picked ahead for the next
 misses, and a picked slot no longer holds its tile. At most 60 tiles
 therefore stay cached, so a frame that touches 61 to 64 distinct tiles of a
-layer fetches some of them twice. Allocation still has all 64 slots.
+layer fetches some of them twice. A frame of fewer tiles can also fetch one
+twice now and then, because picked slots stay picked across a frame start
+and are not always taken in the order in which the rotating pointer picked
+them. Allocation still has all 64 slots.
 
 Bilinear filter
 ---------------
@@ -359,6 +368,10 @@ set has been committed before. At frame start the raster:
 Every parameter that a pixel uses is therefore constant while that pixel is
 in flight. A frame, once started, always completes. Clearing ``CTRL.RUN``
 stops the block after the current frame, and ``STATUS.IDLE`` then rises.
+The raster decides on the next frame start as soon as it has passed the
+current frame's last pixel, which then takes about 80 cycles more to leave
+the block. A clear of ``CTRL.RUN`` that reaches the core after that point
+therefore lets one more frame run.
 
 Output stream
 -------------
@@ -369,8 +382,9 @@ credit is held, and takes one. The consumer returns one credit a cycle at
 most on ``pix_credit``. A credit returned in the cycle in which a pixel
 leaves is counted, so the count stays exact. ``pix_sof`` marks pixel (0, 0)
 of each frame and ``pix_eol`` the last pixel of each line. ``pix_valid``,
-``pix_sof`` and ``pix_eol`` are driven in every cycle; ``pix_data`` holds
-its last value while ``pix_valid`` is low.
+``pix_sof`` and ``pix_eol`` are driven in every cycle, and ``pix_sof`` and
+``pix_eol`` are low while ``pix_valid`` is low. ``pix_data`` holds its last
+value while ``pix_valid`` is low.
 
 AXI read port
 -------------
@@ -426,8 +440,9 @@ Core reset alone (``rst_n``)
   the pixel link, as ARESETn is for an AXI interface, so the fabric drops
   every burst in flight and the consumer clears its credit state with it.
   While the core is in reset, ``axi_arvalid``, ``axi_rready`` and
-  ``pix_valid`` are low, the credit counter is 16 on release, and an APB
-  transfer completes at once with ``apb_pslverr`` (reads return 0). Shadow
+  ``pix_valid`` are low, the credit counter is 16 on release, and the APB
+  bridge answers a transfer itself with ``apb_pslverr`` (reads return 0),
+  without a round trip to the core (interface document, Responses). Shadow
   and active parameters return to their reset values.
 
 APB reset alone (``presetn``)
@@ -449,8 +464,8 @@ After ``presetn`` ends, an APB transfer in its first cycle is accepted
 normally. After ``rst_n`` ends, the AXI port and the pixel link accept a
 transfer in the first cycle. The APB side learns that the core reset has
 ended through a two-flop synchronizer, so an APB transfer that starts
-within two ``pclk`` cycles of the end of ``rst_n`` may still be refused
-with ``apb_pslverr``, and software repeats it.
+shortly after the end of ``rst_n`` may still be refused with
+``apb_pslverr`` (interface document, Responses), and software repeats it.
 
 Scan
 ----
@@ -458,8 +473,10 @@ Scan
 Scan is full scan with eight chains on ``clk`` and one on ``pclk``
 (``scan_in[8]`` to ``scan_out[8]``), shifted by ``scan_en`` at 100 MHz.
 ``scan_en`` drives the test enable of every clock gate. The SRAMs are not
-read or written while ``scan_en`` is high. The chains are inserted after
-the floorplan, so in the RTL ``scan_out`` is tied low.
+read or written while ``scan_en`` is high. A shift leaves every register
+with an arbitrary value, so function mode after a shift begins with both
+resets. The chains are inserted after the floorplan, so in the RTL
+``scan_out`` is tied low.
 
 Pipeline
 --------
