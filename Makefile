@@ -172,7 +172,7 @@ path-report:
 .PHONY: path-report
 
 # Release 1.0: the whole sign-off on the final layout and the project's own
-# checks. Release 1.1 then follows from it (eco/eco.mk): the ECO, its
+# checks, with the link and scan-shift checks of the second issues. Release 1.1 then follows from it (eco/eco.mk): the ECO, its
 # sign-off with the release bars, its own checks and the hand-off views.
 # Release 1.2 (eco2/eco2.mk) is the next ECO, on release 1.1's layout, and
 # its abstract must equal release 1.1's. Release 2.0, the 1.2 GHz grade, follows (grade1200/grade.mk), since its
@@ -195,6 +195,7 @@ signoff: finish
 	$(MAKE) --no-print-directory check-reset || status=1; \
 	$(MAKE) --no-print-directory check-slvt SLVT_NETLIST=build/signoff-full/layout/final.v || status=1; \
 	scripts/check_fails.sh final || status=1; \
+	$(MAKE) --no-print-directory fixes-checks fixes-checks-fails || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	$(MAKE) --no-print-directory signoff-grade || status=1; \

@@ -521,9 +521,10 @@ Mutant 8 survived the first bank reader bench too, whose random run never
 filled a queue; the directed case ``queue_full`` reads one bank in every
 other cycle while its fills arrive one a cycle, and the bench's push into a
 full queue stops it. Mutant 102 changes ``pix_eol`` only while
-``pix_valid`` is low, which the interface leaves free; the output stage's
-unit bench allows no flag without ``pix_valid`` in the first cycle after a
-reset and so catches it. Mutant 110 lets a pool entry claim slot 0 while
+``pix_valid`` is low, which the specification forbids but the locked
+bench's consumer does not check; the output stage's unit bench allows no
+flag without ``pix_valid`` in the first cycle after a reset and so catches
+it. Mutant 110 lets a pool entry claim slot 0 while
 every slot is busy; the tile fetch bench's slot model catches it in three
 runs. ``tile_fetch_frames`` does not catch it, so that run is not listed
 for it.

@@ -44,3 +44,6 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 043,043-eco2-synchronizers.rst,ECO routed and trial sign-off of release 1.2 (first attempt moved wire above M5; then scan chain 4 broken; both fixed),18.8,0.0,9.4,0,0,14583
 044,044-eco2-record.rst,ECO whole sign-off of release 1.2 (--record; then plain),18.8,0.0,9.4,0,0,14583
 045,045-release-1.2.rst,GDS and the six sign-offs (make signoff; 1.1 1.2 2.0 2.1 3.0 --release),18.8,0.0,9.4,0,0,14583
+046,046-link-reset-trial.rst,ECO and trial sign-off of release 1.2's second issue on the first wiring (failed only the record; one rst_n buffer missed on 2.1's estimate),18.9,0.0,9.4,0,0,14583
+047,047-lp-second-issue.rst,ECO and sign-off of release 2.1's second issue (--record; make signoff-lp),21.2,0.0,8.5,0,0,14700
+048,048-compact-second-issue.rst,ECO and sign-off of release 3.0's second issue (--record; make signoff-compact),19.5,0.0,8.7,0,0,14547

@@ -31,30 +31,30 @@ wrp_1200_compact,bench_window_cycles,22957
 wrp_1200_compact,cell_area_um2,14546.9
 wrp_1200_compact,core_area_um2,53416.5
 wrp_1200_compact,die_area_um2,55432
-wrp_1200_compact,excepted_endpoints,2500
-wrp_1200_compact,exceptions,15
+wrp_1200_compact,excepted_endpoints,2520
+wrp_1200_compact,exceptions,16
 wrp_1200_compact,hold_slack_ns,0.008742
 wrp_1200_compact,max_delays_ns,15.8333
 wrp_1200_compact,period_ns,0.8333
-wrp_1200_compact,power_mw,47.9517
+wrp_1200_compact,power_mw,47.9519
 wrp_1200_compact,setup_slack_ns,0.019493
-wrp_1200_compact,synth_cells,68166
+wrp_1200_compact,synth_cells,68447
 wrp_1200_compact,timed_endpoints,91749
-wrp_1200_compact,wire_length_um,630372
+wrp_1200_compact,wire_length_um,630740
 wrp_1200_lp,bench_window_cycles,22957
 wrp_1200_lp,cell_area_um2,14699.6
 wrp_1200_lp,core_area_um2,63867.4
 wrp_1200_lp,die_area_um2,66069.6
-wrp_1200_lp,excepted_endpoints,2500
-wrp_1200_lp,exceptions,15
-wrp_1200_lp,hold_slack_ns,0.00953
+wrp_1200_lp,excepted_endpoints,2520
+wrp_1200_lp,exceptions,16
+wrp_1200_lp,hold_slack_ns,0.008519
 wrp_1200_lp,max_delays_ns,15.8333
 wrp_1200_lp,period_ns,0.8333
-wrp_1200_lp,power_mw,47.7401
-wrp_1200_lp,setup_slack_ns,0.021167
-wrp_1200_lp,synth_cells,68166
+wrp_1200_lp,power_mw,47.7407
+wrp_1200_lp,setup_slack_ns,0.021166
+wrp_1200_lp,synth_cells,68447
 wrp_1200_lp,timed_endpoints,91749
-wrp_1200_lp,wire_length_um,620417
+wrp_1200_lp,wire_length_um,620794
 wrp_eco,bench_window_cycles,23405
 wrp_eco,cell_area_um2,14582.6
 wrp_eco,core_area_um2,63867.4
