@@ -396,3 +396,41 @@ order, a reset of either domain alone and the minimum reset lengths, the
 bench's APB window, scan shift with the spare flops kept on their chains,
 the ``[frozen]`` layer list and the ``clk`` to ``pclk`` crossing
 constraint.
+
+Review of the link reset and scan-shift checks
+----------------------------------------------
+
+Releases 1.2, 2.1 and 3.0 clear ``axi_arvalid``, ``pix_valid``,
+``pix_sof`` and ``pix_eol`` with ``rst_n`` through spare cells, stop the
+RTL's checks in scan shift, and derate the SRAMs' setup and hold times.
+The change was worked through the port list, the constraints, the locked
+bench's models and each release's routed block. L1 to L4 came from that
+reading and L5 from the first wiring of the change.
+
+====  ==========================================  ========  ===============================================  ===============================================
+id    failing case                                severity  fix                                              covered by
+====  ==========================================  ========  ===============================================  ===============================================
+L1    Gating ``pix_valid`` alone leaves           minor     ``pix_sof`` and ``pix_eol`` take the same gate.  ``make check-link-reset``, which fails on any
+      ``pix_sof`` or ``pix_eol`` high with                                                                   of the four high at an edge with ``rst_n`` low
+      ``pix_valid`` low for up to three edges
+      of a reset, against the specification.
+L2    The interface document says every port is   minor     The documents name the four gated outputs, and   the sign-off's ``exceptions`` and ``slack``
+      registered, and the constraints bound                 the function constraints bound ``rst_n`` to      checks, which time ``rst_n`` to each port
+      ``rst_n`` only as far as its                          them by one period less the port's output
+      synchronizer.                                         budget.
+L3    The locked bench's models judge the         serious   The project's own ``link_reset_tb`` checks       ``make fixes-checks-fails``, in which it fails
+      valids only three edges into a reset, so              every edge of six resets taken with a valid      on release 1.1 and on 2.1 as first issued
+      the sign-off bench cannot see fault 1.                high.
+L4    With the neighbours idle during a shift,    serious   ``shift_reset_tb`` keeps the in-flight bursts    ``make fixes-checks-fails`` (every seed fails on
+      no check fired on either release as                   and credits going early in the shift and then    2.1 as first issued, three of four on 1.1)
+      first issued, so such a test passes                   drives the inputs at random, as a chip in
+      without the mend.                                     shift does.
+L5    One spare buffer carrying ``rst_n`` to      serious   Two branches, one to the AXI port and one to     the ECO log's estimate, and the sign-off's
+      all four gates gave a 294 ps edge and                 the pixel stream, each with a spare buffer       ``slack`` check on each release
+      -6.2 ps at SS on 2.1's ``axi_arvalid``                about every 80 um.
+      (global-route estimate).
+====  ==========================================  ========  ===============================================  ===============================================
+
+The skid-queue check of ``wrp_axi_rd`` took the same mend as the others,
+but no seed of the shift test fired it on the releases as first issued, so
+no test shows that its part of the mend is needed.

@@ -483,7 +483,12 @@ ports             budget outside          reference
 every port        3.0 ns in shift mode    10 ns clocks
 ================  ======================  ==========================
 
-Every port is registered inside the macro, on inputs and outputs.
+Every port is registered inside the macro, on inputs and outputs, except
+that ``rst_n`` clears ``axi_arvalid``, ``pix_valid``, ``pix_sof`` and
+``pix_eol`` through one gate each (interface document, Ports). The timing
+views carry those arcs from ``rst_n``, with a bound of one ``clk`` period
+less the port's budget, so the chip's reset source must drop ``rst_n`` from
+a register on ``clk`` or allow for that delay.
 
 AXI4 tie-offs
 -------------
@@ -530,8 +535,7 @@ Spare cells
 -----------
 
 The macro carries 825 spare cells for metal-only changes, about 1% of the
-79,748 cells of the placed design (80,495 in the 1.2 GHz grade, where none
-is in use yet). They stand in 24 groups and are found by
+79,748 cells of the placed design (80,495 in the 1.2 GHz grade). They stand in 24 groups and are found by
 name: every spare is an instance ``spare_<group>_<kind>_<n>``, for example
 ``spare_regs_nand2_3``, and its tie nets are ``spare_<group>_low_<n>``.
 ``flow/scripts/spare_cells.tcl`` places them right after the first global
@@ -622,6 +626,29 @@ spare                             net driven                          function
 ``spare_area17_inv_3``            ``eco_sync_reset``                  the core reset, into the root
                                                                       inverter ``rebuffer4466``
 ================================  ==================================  ====================================
+
+Releases 1.2, 2.1 and 3.0 each put eight spares to use so that ``rst_n``
+clears the link valids (``flow/scripts/eco_link_reset.tcl``). An AO21 stands
+in front of each of the four port buffers with its ``B`` input left on its
+tie-low net, so that it is an AND of the register's net and ``rst_n``. Four
+buffers carry ``rst_n`` from its input buffer in two branches, one to the
+AXI port and one to the pixel stream, with a second buffer of each branch
+about halfway. Each is the free spare nearest its point. The new nets are
+named ``eco_link_*``. That leaves 799 spares in release 1.2, 91 of them
+flops, and 817 in releases 2.1 and 3.0.
+
+===================  ============================  =======================  =======================
+function             release 1.2                   release 2.1              release 3.0
+===================  ============================  =======================  =======================
+``axi_arvalid`` AND  ``spare_area16_ao21_0``       ``spare_regs_ao21_3``    ``spare_regs_ao21_2``
+``pix_valid`` AND    ``spare_corner_ao21_3``       ``spare_corner_ao21_3``  ``spare_corner_ao21_3``
+``pix_sof`` AND      ``spare_corner_ao21_1``       ``spare_corner_ao21_2``  ``spare_corner_ao21_0``
+``pix_eol`` AND      ``spare_corner_ao21_2``       ``spare_corner_ao21_0``  ``spare_area05_ao21_1``
+``rst_n`` to AXI     ``spare_regs_buf_3``,         ``spare_area11_buf_0``,  ``spare_area10_buf_2``,
+                     ``spare_area09_buf_1``        ``spare_area12_buf_2``   ``spare_area11_buf_2``
+``rst_n`` to pixels  ``spare_regs_buf_2``,         ``spare_area11_buf_2``,  ``spare_area10_buf_0``,
+                     ``spare_periph_fetch_buf_0``  ``spare_area13_buf_1``   ``spare_area09_buf_1``
+===================  ============================  =======================  =======================
 
 A data-flow group spans six rows and an area group four, each about 3 um
 wide. The groups stand at these points after placement (the lower left
@@ -743,9 +770,14 @@ loaded together, the FF model took the SS minimum period (861 ps for
 SDC less its ``set_driving_cell`` line, which ``scripts/handoff_sdc.py``
 takes out, so that no driver of the clock port is counted into the arcs.
 The chip gives the real drive. Note that the models keep the mode's
-derates (5%, and 10% on the SRAM arcs), so the chip should not derate the
-macro's arcs again. The SRAMs have a typical view only, which the models
-use at every corner.
+derates, so the chip should not derate the macro's arcs again. Those are
+5% on cells and wires, and 10% on the SRAMs, whose typical-only view the
+models use at every corner. In releases 1.2, 2.1 and 3.0 the 10% covers
+the SRAMs' delay arcs and their setup and hold times alike. In releases
+1.0, 1.1 and 2.0 it covers the delay arcs only, so every SRAM input (address,
+write data, write enable and chip enable) is timed against the typical
+setup and hold times with no margin, and the SRAM input hold is that
+block's tightest hold population.
 
 The shift models differ from the function models by the arcs of
 ``scan_en``. The chip times ``scan_en`` in shift, where it switches between

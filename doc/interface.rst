@@ -7,7 +7,15 @@ This document gives what is seen at the ports and in the registers of
 Ports
 -----
 
-Every port is registered inside the block, on inputs and outputs alike.
+Every port is registered inside the block, on inputs and outputs alike,
+with one exception. ``axi_arvalid``, ``pix_valid``, ``pix_sof`` and
+``pix_eol`` pass an AND gate with ``rst_n`` after their registers, so that
+they are low while ``rst_n`` is low (specification, Clocks and resets). From
+``rst_n`` they fall within one ``clk`` period less their port's output
+budget (448.8 ps for ``axi_arvalid`` and 578.8 ps for the pixel outputs,
+393.3 ps and 523.3 ps in the 1.2 GHz grade). Releases 1.0, 1.1 and 2.0
+lack the gates, so there the four outputs fall only with the core reset,
+two or three ``clk`` edges after ``rst_n``.
 
 =====================  =====  =====  ==========================================
 port                   dir    bits   meaning

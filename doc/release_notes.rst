@@ -1,6 +1,134 @@
 Inishmore-WRP release notes
 ===========================
 
+Releases 1.2, 2.1 and 3.0, second issue
+---------------------------------------
+
+Releases 1.2, 2.1 and 3.0 are issued again with three faults mended. The
+levels, function, registers, port budgets, outlines, pins, abstracts, clock
+trees and cell placements stay as they were, and each block takes the
+change in eight spare cells and new wiring on its own routed layout. On
+release 1.2 the new wiring keeps to M2 to M5, so a chip on release 1.0's,
+1.1's or 1.2's base layers takes it at a metal respin. The views of this
+issue replace those of the first, whose GDS views had the SHA-256
+``2cf6dd8c...`` (1.2) and ``d628a1cc...`` (3.0). Release 1.2 stays the
+release of the 1.125 GHz grade to choose, and releases 2.1 and 3.0 those
+of the 1.2 GHz grade.
+
+=================================  =============================================  =============================================
+fault                              first issue                                    second issue
+=================================  =============================================  =============================================
+link valids in reset               ``axi_arvalid``, ``pix_valid``, ``pix_sof``    low at every ``clk`` edge at which ``rst_n``
+                                   and ``pix_eol`` cleared only by the core       is low, through an AND with the ``rst_n``
+                                   reset, two or three ``clk`` edges after        port after their registers
+                                   ``rst_n`` falls, against AXI4's rule for
+                                   ARVALID in reset
+RTL checks in scan shift           the checks of ``wrp_coord_gen``,               off from the rise of ``scan_en`` until the
+                                   ``wrp_mesh_blend``, ``wrp_axi_rd`` and         core reset that follows the shift
+                                   (1.2 GHz grade) the tile fetch's copies
+                                   fired during a shift
+SRAM setup and hold margin         the 10% derate reached the SRAMs' delay arcs   10% on the delay arcs and on the setup and
+                                   only, so every SRAM input was signed off       hold times alike (``-cell_check``, late for
+                                   against the typical view's 50 ps setup and     setup and early for hold), with hold
+                                   hold with no margin                            and setup met again at every corner
+=================================  =============================================  =============================================
+
+The change
+~~~~~~~~~~
+
+The RTL and constraints change as ``eco2/fixes.patch`` on release 1.2's
+copy and ``fixes/grade.patch`` on the copies of releases 2.1 and 3.0, which
+share their RTL. The top ANDs the four outputs with ``rst_n``. The checks
+keep a flag that ``scan_en`` clears and the next core reset sets. The
+function and shift constraints add the SRAMs' check derate and bound
+``rst_n`` to the four ports by one ``clk`` period less each port's output
+budget, so that a ``rst_n`` dropped by a register on ``clk`` at one edge has
+them low at the next (interface document, Ports).
+
+``flow/scripts/eco_link_reset.tcl`` makes the change on each routed block
+with spare cells: an AO21 in front of each port buffer, with its ``B``
+input left on its tie-low net, and four buffers that carry ``rst_n`` from
+its input buffer in two branches (integration notes, Spare cells). On
+release 1.2 it runs after the synchronizer change, in the same ECO stage
+(``make eco2``). Releases 2.1 and 3.0 run it on their own final databases
+(``make lpfix``, ``compactfix``, in ``fixes/fixes.mk``).
+
+Two checks of the project's own, in ``tests/reset``, show the first two
+faults. ``make fixes-checks`` runs both on the RTL of releases 1.2 and 2.1,
+where they pass, and ``make fixes-checks-fails`` on release 1.1's and on
+2.1's first issue, where both fail. CI runs both targets.
+
+- ``check-link-reset`` takes six core resets at seeded offsets inside the
+  ``clk`` period, each with ``axi_arvalid`` held high by a stalled fabric or
+  with a pixel leaving, and fails at any ``clk`` edge with ``rst_n`` low and
+  one of the four outputs high. On the first issues it saw 20 (1.1) and 21
+  (2.1) such edges.
+- ``check-shift-checks`` stops a frame in flight with ``scan_en`` high and
+  both clocks at 10 ns for 100 to 1,100 cycles of random inputs, then takes
+  both resets at their minimum lengths and runs the ``small`` case against
+  its expected pixels, for four seeds. Any check of the RTL that fires fails
+  the seed. Every seed failed on 2.1's first issue and three of four on
+  1.1.
+
+Figures
+~~~~~~~
+
+======================================  =======================  =======================  =======================
+figure                                  release 1.2 (run 049)    release 2.1 (run 047)    release 3.0 (run 048)
+======================================  =======================  =======================  =======================
+setup at SS / hold at FF, function      +18.9 / +9.4 ps          +21.2 / +8.5 ps          +19.5 / +8.7 ps
+worst hold at an SRAM input, FF         +11.5 ps                 +8.5 ps                  +14.3 ps
+worst setup to an SRAM input, SS        +121.1 ps                +45.6 ps                 +107.5 ps
+``rst_n`` to the four outputs, SS       +200.7 ps                +80.7 ps                 +86.7 ps
+sustained rate, window cycles           23,463                   22,957                   22,957
+power at TT on the workload             70.88 mW                 47.74 mW                 47.95 mW
+static IR drop                          2.22%                    1.55%                    1.71%
+cells of the layout                     79,748                   80,968                   79,027
+lines and branches covered              99.4% and 98.8%          99.3% and 98.6%          99.3% and 98.6%
+mutants caught, all / control           28 of 30 / 17 of 20      26 of 30 / 17 of 20      26 of 30 / 17 of 20
+GDS view SHA-256                        ``a015f134...``          write time kept          ``b56dc425...``
+======================================  =======================  =======================  =======================
+
+Every check of the sign-off passed at each level, with the figures
+recorded, and the own checks (scan shift through every chain, the
+four-state reset check, SLVT share, clock skew and insertion delay) and
+the views' checks passed as well: the abstracts equal the first issues'
+byte for byte (release 1.2's is still release 1.1's), and 3.0's is held to
+2.1's by edge role. The SRAM figures come from an OpenSTA session of each
+sign-off's own inputs. The first issues' worst SRAM-input hold was each
+figure above plus 5.0 ps, the 10% of the view's 50 ps hold time. The
+``rst_n`` figure is the least slack over the four outputs. Coverage fell
+from 99.9% and 99.5%, since the checks' new flag adds lines that the
+sign-off's bench, which never raises ``scan_en``, does not reach. The
+mutant draws and their survivors are the first issues' (``runs/mutants.rst``).
+The MTBF of each release is unchanged (integration notes, MTBF).
+
+Open points
+~~~~~~~~~~~
+
+- No seed of the shift check fired the skid-queue check of ``wrp_axi_rd``
+  on a first issue, so no test shows that its part of the mend is needed.
+- The locked bench's models judge the link valids only from the third
+  edge of a reset, so the sign-off's bench cannot see the first fault; the
+  project's own check does.
+- The SRAMs' setup and hold times are still the typical view's, now with
+  10% added. Power and IR drop rest on the same typical-only view.
+- ``axi_rready`` is still cleared by the core reset alone, up to three
+  ``clk`` edges after ``rst_n`` falls, which AXI4 allows.
+
+Faults of releases 1.0, 1.1 and 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0, 1.1 and 2.0 are not mended and keep all three faults. Their
+``axi_arvalid``, ``pix_valid``, ``pix_sof`` and ``pix_eol`` stay as they
+were for two or three ``clk`` edges after ``rst_n`` falls, so a protocol
+checker on the fabric sees ARVALID high in reset at every reset taken in
+mid-traffic (the fabric and the consumer are in reset too, so no data is
+harmed). Their RTL checks fire in scan shift. Their SRAM inputs are signed
+off against the typical setup and hold times with no margin, and their
+timing views carry none either.
+
+
 Release 1.2
 -----------
 
@@ -12,7 +140,9 @@ years of MTBF at SS (release 1.1: 0.64 years). Everything else is release
 cells and their places, the pins, the outline, the clock tree and the
 wires and vias above M5. A chip built on release 1.0's or 1.1's base
 layers takes it at a metal respin. Release 1.1's abstract and release
-1.2's are the same file, byte for byte.
+1.2's are the same file, byte for byte. This section describes the
+synchronizer change. The second issue adds the changes of the section
+above, and its figures there replace those below where they differ.
 
 The request now reaches the core one ``clk`` cycle later, so each APB
 transfer takes one ``clk`` cycle longer. The core reset asserts two
@@ -273,7 +403,10 @@ while the pin names, layers, sides and order on each edge and the M9 supply
 straps stay as in 2.1, which ``make check-abstract`` holds edge by edge.
 Choose it on a chip whose floorplan gives the block the compact box
 (integration notes, Compact outline). Releases 1.0 to 2.1 stay buildable
-and signed off, each on its own outline.
+and signed off, each on its own outline. This section describes the first
+issue. The second issue adds the changes of the section Releases 1.2, 2.1
+and 3.0, second issue, and its figures there replace those below where
+they differ.
 
 It was built from commit ``440f528`` by ``make signoff`` in a fresh clone
 with an empty build folder in 111 minutes (run 042,
@@ -454,7 +587,10 @@ two exceptions at the clock-domain crossings. The ``clk`` synchronizers
 have three flops, so an APB access takes one ``clk`` cycle longer and the
 core reset ends one ``clk`` cycle later (it still asserts two cycles after
 ``rst_n`` falls). Release 2.1 is the release of the 1.2 GHz grade to
-choose. Release 2.0 stays buildable and signed off.
+choose. Release 2.0 stays buildable and signed off. This section
+describes the first issue. The second issue adds the changes of the
+section Releases 1.2, 2.1 and 3.0, second issue, and its figures there
+replace those below where they differ.
 
 .. image:: images/routed_1200_lp.png
    :width: 240
@@ -1100,8 +1236,9 @@ Figures against the targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 All figures are from run 019. Timing is with extracted parasitics, 5% OCV,
-10% on the SRAM arcs, and 27 ps (setup) and 8 ps (hold) of clock
-uncertainty.
+10% on the SRAMs' delay arcs, and 27 ps (setup) and 8 ps (hold) of clock
+uncertainty. The SRAMs' setup and hold times carry no margin in this
+release (see Faults of releases 1.0, 1.1 and 2.0).
 
 ==========================================  ==================  =============================
 target                                      limit               run 019
@@ -1164,8 +1301,8 @@ Estimates and what was not checked
 
 - Power (71.2 mW at TT on the reference frame, 54.5 mW of it in the SRAMs)
   and IR drop rest on the SRAMs' typical-only views and the specification's
-  stated macro power, so they are estimates. The SRAM timing carries a 10%
-  derate for the same reason.
+  stated macro power, so they are estimates. The SRAMs' delay arcs carry a
+  10% derate for the same reason, but their setup and hold times do not.
 - The platform's SRAMs have no layout. Their cells are empty in the GDS,
   and the layout checks take them as their LEF pins.
 - One SPEF serves every corner, because the kit has a single extraction

@@ -439,8 +439,13 @@ Core reset alone (``rst_n``)
   Clears the whole core. ``rst_n`` is also the reset of the AXI port and of
   the pixel link, as ARESETn is for an AXI interface, so the fabric drops
   every burst in flight and the consumer clears its credit state with it.
-  While the core is in reset, ``axi_arvalid``, ``axi_rready`` and
-  ``pix_valid`` are low, the credit counter is 16 on release, and the APB
+  ``axi_arvalid`` and ``pix_valid``, and with it ``pix_sof`` and
+  ``pix_eol``, are low at every ``clk`` edge at which ``rst_n`` is low. The
+  core reset comes two cycles too late for that, so ``rst_n`` clears these
+  four outputs itself, through one gate each after their registers. A
+  ``rst_n`` that a register on ``clk`` drops at one edge has them low at the
+  next (interface document, Ports). While the core is in reset,
+  ``axi_rready`` is low too, the credit counter is 16 on release, and the APB
   bridge answers a transfer itself with ``apb_pslverr`` (reads return 0),
   without a round trip to the core (interface document, Responses). Shadow
   and active parameters return to their reset values.
@@ -475,7 +480,8 @@ Scan is full scan with eight chains on ``clk`` and one on ``pclk``
 ``scan_en`` drives the test enable of every clock gate. The SRAMs are not
 read or written while ``scan_en`` is high. A shift leaves every register
 with an arbitrary value, so function mode after a shift begins with both
-resets. The chains are inserted after the floorplan, so in the RTL
+resets. The RTL's own simulation checks stop when ``scan_en`` rises and
+start again at the core reset that follows. The chains are inserted after the floorplan, so in the RTL
 ``scan_out`` is tied low.
 
 Pipeline

@@ -24,23 +24,22 @@ sign-off and about 5 for the rest::
 
 Against the first issue (run 037):
 
-===============================  ===================  ===================
-figure                           first issue (037)    second issue (047)
-===============================  ===================  ===================
-setup SS / hold FF, function     +21.2 / +9.5 ps      +21.2 / +8.5 ps
-worst hold at an SRAM input, FF  +13.5 ps (derived)   +8.5 ps
-worst setup to an SRAM input,    not taken            +45.6 ps
-SS
-``rst_n`` to ``axi_arvalid``, SS none                 +80.7 ps
-window, cycles                   22,957               22,957
-power at TT                      47.74 mW             47.74 mW
-wire, um                         620,417              620,794
-cells of the layout              80,968               80,968
-synthesized cells                68,166               68,447
-timing exceptions                15                   16
-lines / branches covered         99.9% / 99.5%        99.3% / 98.6%
-mutants, all / control           26 / 17             26 / 17
-===============================  ===================  ===================
+================================  ==================  ==================
+figure                            first issue (037)   second issue (047)
+================================  ==================  ==================
+setup SS / hold FF, function      +21.2 / +9.5 ps     +21.2 / +8.5 ps
+worst hold at an SRAM input, FF   +13.5 ps (derived)  +8.5 ps
+worst setup to an SRAM input, SS  not taken           +45.6 ps
+``rst_n`` to ``axi_arvalid``, S   none                +80.7 ps
+window, cycles                    22,957              22,957
+power at TT                       47.74 mW            47.74 mW
+wire, um                          620,417             620,794
+cells of the layout               80,968              80,968
+synthesized cells                 68,166              68,447
+timing exceptions                 15                  16
+lines / branches covered          99.9% / 99.5%       99.3% / 98.6%
+mutants, all / control            26 / 17             6 / 17
+================================  ==================  ==================
 
 The block's worst hold is now at an SRAM input, ``addr_in[2]`` of inset
 bank 3, where the SRAM's hold time went from 50.0 to 55.0 ps. The first

@@ -22,23 +22,22 @@ and built the views, in 18 minutes for the sign-off::
 
 Against the first issue (run 041):
 
-===============================  ===================  ===================
-figure                           first issue (041)    second issue (048)
-===============================  ===================  ===================
-setup SS / hold FF, function     +19.5 / +8.7 ps      +19.5 / +8.7 ps
-worst hold at an SRAM input, FF  +19.3 ps (derived)   +14.3 ps
-worst setup to an SRAM input,    not taken            +107.5 ps
-SS
-``rst_n`` to a pixel output, SS  none                 +86.7 ps (``pix_eol``)
-window, cycles                   22,957               22,957
-power at TT                      47.95 mW             47.95 mW
-IR drop                          1.71%                1.71%
-wire, um                         630,372              630,740
-cells of the layout              79,027               79,027
-synthesized cells                68,166               68,447
-mutants, all / control           26 / 17             26 / 17
-GDS view SHA-256                 ``d628a1cc...``      ``b56dc425...``
-===============================  ===================  ===================
+================================  ==================  ======================
+figure                            first issue (041)   second issue (048)
+================================  ==================  ======================
+setup SS / hold FF, function      +19.5 / +8.7 ps     +19.5 / +8.7 ps
+worst hold at an SRAM input, FF   +19.3 ps (derived)  +14.3 ps
+worst setup to an SRAM input, SS  not taken           +107.5 ps
+``rst_n`` to a pixel output, SS   none                +86.7 ps (``pix_eol``)
+window, cycles                    22,957              22,957
+power at TT                       47.95 mW            47.95 mW
+IR drop                           1.71%               1.71%
+wire, um                          630,372             630,740
+cells of the layout               79,027              79,027
+synthesized cells                 68,166              68,447
+mutants, all / control            26 / 17             6 / 17
+GDS view SHA-256                  ``d628a1cc...``     ``b56dc425...``
+================================  ==================  ======================
 
 The worst hold stays on ``apb_pwdata[2]``, since the vertex SRAM's lead
 (run 040) keeps 3.0's SRAM inputs further from their hold limit than

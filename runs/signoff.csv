@@ -73,13 +73,13 @@ wrp_eco2,bench_window_cycles,23463
 wrp_eco2,cell_area_um2,14582.6
 wrp_eco2,core_area_um2,63867.4
 wrp_eco2,die_area_um2,66069.6
-wrp_eco2,excepted_endpoints,2500
-wrp_eco2,exceptions,15
+wrp_eco2,excepted_endpoints,2520
+wrp_eco2,exceptions,16
 wrp_eco2,hold_slack_ns,0.009369
 wrp_eco2,max_delays_ns,15.8888
 wrp_eco2,period_ns,0.8888
-wrp_eco2,power_mw,70.8757
-wrp_eco2,setup_slack_ns,0.01876
-wrp_eco2,synth_cells,69661
+wrp_eco2,power_mw,70.8764
+wrp_eco2,setup_slack_ns,0.018899
+wrp_eco2,synth_cells,67320
 wrp_eco2,timed_endpoints,90983
-wrp_eco2,wire_length_um,649849
+wrp_eco2,wire_length_um,650218
