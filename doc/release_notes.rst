@@ -53,6 +53,14 @@ release 1.2 it runs after the synchronizer change, in the same ECO stage
 (``make eco2``). Releases 2.1 and 3.0 run it on their own final databases
 (``make lpfix``, ``compactfix``, in ``fixes/fixes.mk``).
 
+.. image:: images/eco2_link.png
+   :width: 240
+
+Release 1.2's new wiring, with the vertex SRAM for scale. ``rst_n`` leaves
+its input buffer on the left edge in two branches, down to the AXI port on
+the bottom edge and across to the pixel stream at the inner corner (``make
+eco2-link-picture``).
+
 Two checks of the project's own, in ``tests/reset``, show the first two
 faults. ``make fixes-checks`` runs both on the RTL of releases 1.2 and 2.1,
 where they pass, and ``make fixes-checks-fails`` on release 1.1's and on

@@ -47,7 +47,7 @@ ECO2_SIGNOFF_ARGS ?= --release
 ECO2_SIGNOFF = $(ECO2_DIR)/signoff-full
 ECO2_HANDOFF = $(ECO2_DIR)/handoff
 
-.PHONY: signoff-eco2 eco2-handoff eco2-endpoints eco2-picture
+.PHONY: signoff-eco2 eco2-handoff eco2-endpoints eco2-picture eco2-link-picture
 
 signoff-eco2: eco2-synth
 	$(MAKE) --no-print-directory eco2
@@ -100,3 +100,12 @@ eco2-picture: $(ECO2_STAGES)/6_final.odb
 	  DEF_IN=$(ECO2_STAGES)/6_final.def IMAGE_OUT=$(ECO2_STAGES)/eco2.png ECO_NETS_FILE=$(ECO2_STAGES)/6_0_eco_nets.txt \
 	  openroad -gui -exit flow/scripts/eco_picture.tcl
 	convert $(ECO2_STAGES)/eco2.png -resize 640x640 -colors 32 PNG8:doc/images/eco2.png
+
+# the second issue's rst_n branches, gates and the nets that they joined
+eco2-link-picture: $(ECO2_STAGES)/6_final.odb
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(addprefix $(PLATFORM_LEF)/,asap7_tech_1x_201209.lef $(CELL_LEFS) $(SRAM_LEFS))" \
+	  DEF_IN=$(ECO2_STAGES)/6_final.def IMAGE_OUT=$(ECO2_STAGES)/eco2_link.png ECO_NETS_FILE=$(ECO2_STAGES)/6_0_link_nets.txt \
+	  ECO_PICTURE_NETS_ONLY=1 \
+	  openroad -gui -exit flow/scripts/eco_picture.tcl
+	convert $(ECO2_STAGES)/eco2_link.png -resize 640x640 -colors 32 PNG8:doc/images/eco2_link.png

@@ -17,6 +17,10 @@ foreach layer {M1 M2 M3 M4 M5} {
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
+# A change that spans the block shows only its nets and the macros.
+if {[info exists ::env(ECO_PICTURE_NETS_ONLY)]} {
+  gui::set_display_controls "Instances/StdCells/*" visible false
+}
 
 # the area around the used spares and the pins that they reach
 set x1 inf
