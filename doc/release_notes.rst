@@ -62,8 +62,8 @@ the bottom edge and across to the pixel stream at the inner corner (``make
 eco2-link-picture``).
 
 Two checks of the project's own, in ``tests/reset``, show the first two
-faults. ``make fixes-checks`` runs both on the RTL of releases 1.2 and 2.1,
-where they pass, and ``make fixes-checks-fails`` on release 1.1's and on
+faults. ``make fixes-checks`` runs both on the RTL of releases 1.2, 2.1 and
+3.0, where they pass, and ``make fixes-checks-fails`` on release 1.1's and on
 2.1's first issue, where both fail. CI runs both targets.
 
 - ``check-link-reset`` takes six core resets at seeded offsets inside the

@@ -67,15 +67,15 @@ LP_FIX_UNITS = $(LP_FIX_DIR)/units
 lpfix-units: $(LP_FIX_SRC)/.patched
 	$(MAKE) --no-print-directory -C $(LP_FIX_SRC)/tests/unit BUILD=$(abspath $(LP_FIX_UNITS)) MACROS=$(CURDIR)/macros
 
-# The link and shift checks on the RTL of releases 1.2 and 2.1 (3.0 has
-# 2.1's), and on copies without the mend, release 1.1 and 2.1 as first
-# issued, where both must fail.
+# The link and shift checks on the RTL of releases 1.2, 2.1 and 3.0, and on
+# copies without the mend, release 1.1 and 2.1 as first issued, where both
+# must fail.
 FIXES_CHECKS = build/checks/fixes
 
 .PHONY: fixes-checks fixes-checks-fails
-fixes-checks: $(ECO2_SRC)/.patched $(LP_FIX_SRC)/.patched
+fixes-checks: $(ECO2_SRC)/.patched $(LP_FIX_SRC)/.patched $(COMPACT_FIX_SRC)/.patched
 	status=0; \
-	for release in 1.2:$(ECO2_SRC) 2.1:$(LP_FIX_SRC); do \
+	for release in 1.2:$(ECO2_SRC) 2.1:$(LP_FIX_SRC) 3.0:$(COMPACT_FIX_SRC); do \
 	  name=$${release%%:*}; source=$${release#*:}; \
 	  rtl="$$(ls $$source/rtl/*.sv | sort)"; \
 	  echo "== release $$name"; \

@@ -44,8 +44,8 @@ step fixes-source make lpfix-src compactfix-src
 # and 2.1, and the models' own tests, in two groups. Releases 2.0 and 3.0 run
 # the same bench as 2.1, so they keep only their lock and design checks here.
 # Release 1.2 runs 1.1's bench on its own RTL, and its unit testbenches.
-# The link and shift checks run on 1.2's and the mended 2.1's RTL, and must
-# fail on 1.1's and on 2.1's as first issued.
+# The link and shift checks run on the RTL of 1.2 and the mended 2.1 and 3.0,
+# and must fail on 1.1's and on 2.1's as first issued.
 function_group_first() {
   step signoff-function signoff run signoff/wrp.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
   step model python3 -m pytest -q tests/model
