@@ -8,7 +8,7 @@ FIXES_PATCH = fixes/grade.patch
 FIXES_SCRIPTS = $(addprefix flow/scripts/,eco_wiring.tcl eco_link_reset.tcl)
 
 # variable prefix, target prefix, the level's source copy, flow folder and
-# stages, and its synthesis netlist
+# stages, its synthesis netlist and its sign-off configuration
 define fixed_level
 $(1)_FIX_DIR ?= build/fixes/$(2)
 $(1)_FIX_SRC = $$($(1)_FIX_DIR)/src
@@ -20,7 +20,7 @@ $(1)_FIX_ORFS = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$$(abspath $(6)) \
   SDC_FILE=$$(abspath $(3))/constraints/wrp_func.sdc
 
-.PHONY: $(2)fix-src $(2)fix-synth $(2)fix
+.PHONY: $(2)fix-src $(2)fix-synth $(2)fix $(2)fix-early
 $(2)fix-src: $$($(1)_FIX_SRC)/.patched
 
 $$($(1)_FIX_SRC)/.patched: $(3)/.patched $$(FIXES_PATCH) fixes/fixes.mk
@@ -55,10 +55,17 @@ $$($(1)_FIX_STAGES)/6_final.odb: $$($(1)_FIX_STAGES)/6_1_fill.odb
 	$$($(1)_FIX_ORFS) do-gds
 
 $(2)fix: $$($(1)_FIX_STAGES)/6_final.odb
+
+# Early sign-off on the mended synthesis. The placed design is the first
+# issue's and has no path from rst_n to the ports, which the constraints
+# now bound.
+$(2)fix-early: $(2)fix-synth
+	signoff run $(7) --early $$($(1)_FIX_SYNTH)/wrp.v --out $$($(1)_FIX_DIR)/signoff-early
 endef
 
-$(eval $(call fixed_level,LP,lp,$(LP_SRC),$(LP_WORK),$(LP_STAGES),$(LP_SYNTH)/wrp.v))
-$(eval $(call fixed_level,COMPACT,compact,$(COMPACT_SRC),$(COMPACT_WORK),$(COMPACT_STAGES),$(COMPACT_SYNTH)/wrp.v))
+$(eval $(call fixed_level,LP,lp,$(LP_SRC),$(LP_WORK),$(LP_STAGES),$(LP_SYNTH)/wrp.v,signoff/wrp_1200_lp.toml))
+$(eval $(call fixed_level,COMPACT,compact,$(COMPACT_SRC),$(COMPACT_WORK),$(COMPACT_STAGES),$(COMPACT_SYNTH)/wrp.v,\
+  signoff/wrp_1200_compact.toml))
 
 # unit testbenches of the mended 2.1 copy, with the repository's SRAM models
 LP_FIX_UNITS = $(LP_FIX_DIR)/units

@@ -71,7 +71,9 @@ function_group_second() {
 # keeps its flow and early sign-off; 2.1 runs the same flow with every check.
 # Release 3.0 runs its flow, its floorplan check with its own target (which
 # must fail on 3.0's placement held to 54% and on 2.1's held to 66%), and
-# early sign-off.
+# early sign-off. The early sign-off of 2.1 and 3.0 reads their second
+# issue's synthesis, since the first issue's placement has no path for its
+# rst_n bound.
 layout_group() {
   step flow make ci-flow
   step place make place
@@ -87,12 +89,12 @@ layout_group() {
   step lp-place make lp-place
   step lp-floorplan make lp-check-floorplan
   step lp-equivalence make lp-equiv-placed
-  step lp-early make lp-early
+  step lp-early make lpfix-early
   step compact-flow make compact-ci-flow
   step compact-place make compact-place
   step compact-floorplan make compact-check-floorplan
   step compact-floorplan-targets make compact-check-floorplan-targets
-  step compact-early make compact-early
+  step compact-early make compactfix-early
 }
 
 # The layout group stays in one order, since the later levels take their
