@@ -77,10 +77,10 @@ LINK_WORK ?= $(CHECKS_DIR)/link-reset
 LINK_SEED ?= 1
 LINK_TIMEOUT ?= 300
 
-check-link-reset: tests/reset/link_reset_tb.sv $(TB_MODELS)
+check-link-reset: tests/reset/link_reset_tb.sv tests/reset/case_tasks.svh $(TB_MODELS)
 	mkdir -p $(LINK_WORK)
 	@status=0; log=$(LINK_WORK)/sim.log; \
-	timeout $(LINK_TIMEOUT) $(POPPY) sim -nospecify --top link_reset_tb --threads 4 --seed $(LINK_SEED) \
+	timeout $(LINK_TIMEOUT) $(POPPY) sim -nospecify --top link_reset_tb --threads 4 --seed $(LINK_SEED) -I tests/reset \
 	  $(TB_MODELS) tests/reset/link_reset_tb.sv $(filter %_pkg.sv,$(LINK_RTL)) $(filter-out %_pkg.sv,$(LINK_RTL)) \
 	  $(SRAM_MODELS) -v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v +seed=$(LINK_SEED) > $$log 2>&1 || status=$$?; \
 	errors=$$(grep -c '^ERROR: ' $$log); \
@@ -101,12 +101,12 @@ SHIFT_WORK ?= $(CHECKS_DIR)/shift-checks
 SHIFT_SEEDS ?= 1 2 3 4
 SHIFT_TIMEOUT ?= 300
 
-check-shift-checks: tests/reset/shift_reset_tb.sv $(TB_MODELS)
+check-shift-checks: tests/reset/shift_reset_tb.sv tests/reset/case_tasks.svh $(TB_MODELS)
 	mkdir -p $(SHIFT_WORK)
 	@failed=""; \
 	for seed in $(SHIFT_SEEDS); do \
 	  status=0; log=$(SHIFT_WORK)/sim_$$seed.log; \
-	  timeout $(SHIFT_TIMEOUT) $(POPPY) sim -nospecify --top shift_reset_tb --threads 4 --seed $$seed \
+	  timeout $(SHIFT_TIMEOUT) $(POPPY) sim -nospecify --top shift_reset_tb --threads 4 --seed $$seed -I tests/reset \
 	    $(TB_MODELS) tests/reset/shift_reset_tb.sv $(filter %_pkg.sv,$(SHIFT_RTL)) $(filter-out %_pkg.sv,$(SHIFT_RTL)) \
 	    $(SRAM_MODELS) -v $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v +seed=$$seed > $$log 2>&1 || status=$$?; \
 	  errors=$$(grep -c '^ERROR: ' $$log); \
