@@ -423,8 +423,8 @@ one first.
 MTBF of one block, years               release 1.1,  release 1.2,  release 2.0,  release 2.1,
                                        1.125 GHz     1.125 GHz     1.2 GHz       1.2 GHz
 =====================================  ============  ============  ============  ============
-SS, tau = 21.2 ps, T0 = 6.75 ps        0.64          3.3e14        0.28          1.1e13
-TT, tau = 12.9 ps, T0 = 3.28 ps        1.2e11        5.7e36        9.7e9         1.0e34
+SS, tau = 21.2 ps, T0 = 6.75 ps        0.64          3.2e14        0.28          1.1e13
+TT, tau = 12.9 ps, T0 = 3.28 ps        1.2e11        5.6e36        9.7e9         1.0e34
 SS, tau for 1e9 years at T0 = 6.75 ps  12.3 ps       26.5 ps       12.1 ps       25.0 ps
 =====================================  ============  ============  ============  ============
 
@@ -448,8 +448,8 @@ synchronizer                  f_data,    MTBF at SS,  MTBF at TT,  tau limit
 block                                    1.1e13       1.0e34       25.0
 ============================  =========  ===========  ===========  ===========
 
-Release 1.2 reaches 3.3e14 years at SS on the layout of its record run
-044 (``make eco2-sync-report``), with the same f_data bounds at
+Release 1.2 reaches 3.2e14 years at SS on the layout of its second issue
+(run 050, ``make eco2-sync-report``), with the same f_data bounds at
 1.125 GHz:
 
 ============================  =========  ===========  ===========  ===========
@@ -457,11 +457,11 @@ synchronizer                  f_data,    MTBF at SS,  MTBF at TT,  tau limit
                               MHz        years        years        at SS, ps
 ============================  =========  ===========  ===========  ===========
 ``u_apb.u_request_sync``      66.67      1.9e15       5.4e37       27.2
-``u_core_reset``              35.16      3.9e14       6.4e36       26.6
+``u_core_reset``              35.16      3.9e14       6.3e36       26.6
 ``u_apb.u_acknowledge_sync``  66.67      2.2e86       4.6e151      97.7
-``u_apb.u_core_reset_sync``   35.16      7.2e83       1.1e149      96.2
+``u_apb.u_core_reset_sync``   35.16      7.1e83       1.1e149      96.2
 ``u_apb_reset``               50.00      3.1e86       6.7e151      98.2
-block                                    3.3e14       5.7e36       26.5
+block                                    3.2e14       5.6e36       26.5
 ============================  =========  ===========  ===========  ===========
 
 Note the sensitivity at SS. For releases 1.1 and 2.0 one picosecond more

@@ -97,7 +97,11 @@ mutants caught, all / control           28 of 30 / 17 of 20      26 of 30 / 17 o
 GDS view SHA-256                        ``a015f134...``          write time kept          ``b56dc425...``
 ======================================  =======================  =======================  =======================
 
-Every check of the sign-off passed at each level, with the figures
+Release 1.2's second issue was also signed off from a clean clone of
+commit ``91efb0c`` with the release bars and its record compared (run 050,
+``runs/050-release-second-issue.rst``), its views equal to run 049's byte
+for byte. That run had not reached releases 2.1 and 3.0 when this was
+written. Every check of the sign-off passed at each level, with the figures
 recorded, and the own checks (scan shift through every chain, the
 four-state reset check, SLVT share, clock skew and insertion delay) and
 the views' checks passed as well: the abstracts equal the first issues'
@@ -109,7 +113,9 @@ figure above plus 5.0 ps, the 10% of the view's 50 ps hold time. The
 from 99.9% and 99.5%, since the checks' new flag adds lines that the
 sign-off's bench, which never raises ``scan_en``, does not reach. The
 mutant draws and their survivors are the first issues' (``runs/mutants.rst``).
-The MTBF of each release is unchanged (integration notes, MTBF).
+The MTBF of releases 2.1 and 3.0 is unchanged, and release 1.2's block
+gives 3.2e14 years at SS in run 050 (first issue 3.3e14; integration
+notes, MTBF).
 
 Open points
 ~~~~~~~~~~~
