@@ -8,7 +8,8 @@ written, 2 h 35 min in, it had rebuilt release 1.0 from synthesis to GDS
 and signed off releases 1.0, 1.1 and 1.2 with their figures records
 compared, run every own check and view check of the three, and passed the
 link and scan-shift checks and their bad-input runs. It was then building
-release 2.0, so its parts for 2.0, 2.1 and 3.0 are not reported here::
+release 2.0 and was stopped there, so it gives nothing for releases 2.0,
+2.1 and 3.0::
 
     SIGNOFF PASS wrp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     check-link-reset: PASS seed 1, 6 resets, no valid high at 476 clk edges with rst_n low
