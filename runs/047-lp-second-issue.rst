@@ -38,7 +38,7 @@ cells of the layout               80,968              80,968
 synthesized cells                 68,166              68,447
 timing exceptions                 15                  16
 lines / branches covered          99.9% / 99.5%       99.3% / 98.6%
-mutants, all / control            26 / 17             6 / 17
+mutants caught, of 30 / of 20     26 / 17             26 / 17
 ================================  ==================  ==================
 
 The block's worst hold is now at an SRAM input, ``addr_in[2]`` of inset

@@ -35,7 +35,7 @@ IR drop                           1.71%               1.71%
 wire, um                          630,372             630,740
 cells of the layout               79,027              79,027
 synthesized cells                 68,166              68,447
-mutants, all / control            26 / 17             6 / 17
+mutants caught, of 30 / of 20     26 / 17             26 / 17
 GDS view SHA-256                  ``d628a1cc...``     ``b56dc425...``
 ================================  ==================  ======================
 

@@ -46,7 +46,7 @@ wire, um                           649,849             650,218
 vias                               863,874             863,990
 spares in use                      18                  26
 synthesized cells                  69,661              67,320
-mutants, all / control             28 / 17             8 / 17
+mutants caught, of 30 / of 20      28 / 17             28 / 17
 GDS view SHA-256                   ``2cf6dd8c...``     ``a015f134...``
 =================================  ==================  ==================
 
