@@ -49,3 +49,4 @@ run,record,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 048,048-compact-second-issue.rst,ECO and sign-off of release 3.0's second issue (--record; make signoff-compact),19.5,0.0,8.7,0,0,14547
 049,049-eco2-second-issue.rst,ECO and sign-off of release 1.2's second issue (--record; first attempt killed out of memory beside another sign-off),18.9,0.0,9.4,0,0,14583
 050,050-release-second-issue.rst,GDS and the sign-offs of 1.0 1.1 1.2 from a clean clone (make signoff; 2.0 2.1 3.0 not reached when written),18.9,0.0,9.4,0,0,14583
+051,051-release-all-levels.rst,GDS and the six sign-offs from a clean clone of d0b5a87 (make signoff; 1.1 1.2 2.0 2.1 3.0 --release),18.8,0.0,9.4,0,0,14583
