@@ -97,12 +97,21 @@ mutants caught, all / control           28 of 30 / 17 of 20      26 of 30 / 17 o
 GDS view SHA-256                        ``a015f134...``          write time kept          ``b56dc425...``
 ======================================  =======================  =======================  =======================
 
-Release 1.2's second issue was also signed off from a clean clone of
-commit ``91efb0c`` with the release bars and its record compared (run 050,
-``runs/050-release-second-issue.rst``), its views equal to run 049's byte
-for byte. That run had not reached releases 2.1 and 3.0 when this was
-written. Every check of the sign-off passed at each level, with the figures
-recorded, and the own checks (scan shift through every chain, the
+Every release, 1.0 to 3.0, is signed off by run 051
+(``runs/051-release-all-levels.rst``): ``make signoff`` on a clean clone of
+commit ``d0b5a87`` with an empty build folder, which rebuilt every level to
+GDS, ECOs included, in 3 h 49 min on 8 threads and exited 0. It gave
+``SIGNOFF PASS`` at all six levels, with 29 checks for ``wrp``, 30 for
+``wrp_eco`` and ``wrp_eco2`` and 29 for ``wrp_1200``, ``wrp_1200_lp`` and
+``wrp_1200_compact``, the last five with the release bars and every level's
+figures record compared. The figures above are those of the record runs,
+which run 051 gave again. Release 1.2's and 3.0's views equal those of the
+working build in which runs 047 to 049 ran, byte for byte and GDS views
+included, and release 2.1's equal its views there but for the GDS view's
+write time. Nothing is listed in
+``signoff/pending``.
+
+Every check of the sign-off passed at each level, and the own checks (scan shift through every chain, the
 four-state reset check, SLVT share, clock skew and insertion delay) and
 the views' checks passed as well: the abstracts equal the first issues'
 byte for byte (release 1.2's is still release 1.1's), and 3.0's is held to
@@ -114,7 +123,7 @@ from 99.9% and 99.5%, since the checks' new flag adds lines that the
 sign-off's bench, which never raises ``scan_en``, does not reach. The
 mutant draws and their survivors are the first issues' (``runs/mutants.rst``).
 The MTBF of releases 2.1 and 3.0 is unchanged, and release 1.2's block
-gives 3.2e14 years at SS in run 050 (first issue 3.3e14; integration
+gives 3.2e14 years at SS in run 051 (first issue 3.3e14; integration
 notes, MTBF).
 
 Open points
@@ -168,7 +177,7 @@ APB timing, and the specification, Clocks and resets).
 Its figures are those of the record run 044 (``runs/044-eco2-record.rst``)
 on the layout of commit ``cc62198``: ``SIGNOFF PASS`` with 29 checks, and
 30 with the figures compared in the plain run that followed.
-It was built from commit ``6c9860b`` by ``make signoff`` in a fresh clone
+The first issue was built from commit ``6c9860b`` by ``make signoff`` in a fresh clone
 with an empty build folder in 147 minutes (run 045,
 ``runs/045-release-1.2.rst``). That target rebuilt and signed off releases
 1.0 and 1.1, applied the ECO on 1.1's database and signed off release 1.2
@@ -176,7 +185,8 @@ with the release bars: ``SIGNOFF PASS`` with 30 checks, the figures record
 of run 044 compared, every own check passing, the views equal to run
 044's byte for byte, the abstract equal to 1.1's and the GDS view equal to
 the released checksum. It then rebuilt and signed off releases 2.0, 2.1
-and 3.0. Nothing is listed in ``signoff/pending``.
+and 3.0. Run 051 signs off the second issue (section Releases 1.2, 2.1 and
+3.0, second issue).
 
 The change
 ~~~~~~~~~~
@@ -422,15 +432,15 @@ issue. The second issue adds the changes of the section Releases 1.2, 2.1
 and 3.0, second issue, and its figures there replace those below where
 they differ.
 
-It was built from commit ``440f528`` by ``make signoff`` in a fresh clone
+The first issue was built from commit ``440f528`` by ``make signoff`` in a fresh clone
 with an empty build folder in 111 minutes (run 042,
 ``runs/042-release-3.0.rst``), which rebuilt and signed off releases 1.0,
 1.1, 2.0 and 2.1 as before and then built release 3.0 from synthesis to GDS
 and signed it off with the release bars: ``SIGNOFF PASS`` with 29 checks,
 the figures record of run 041 compared, every own check passing, the views
 built and held to the layout, the abstract held to release 2.1's by edge
-role, and the GDS view equal to the released checksum. Nothing is listed in
-``signoff/pending``.
+role, and the GDS view equal to the released checksum. Run 051 signs off
+the second issue (section Releases 1.2, 2.1 and 3.0, second issue).
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
@@ -611,7 +621,7 @@ replace those below where they differ.
 
 The routed layout of release 2.1.
 
-It was built from commit ``e5b0543`` by ``make signoff`` in a fresh clone
+The first issue was built from commit ``e5b0543`` by ``make signoff`` in a fresh clone
 with an empty build folder in 136 minutes (run 038,
 ``runs/038-release-2.1.rst``), which rebuilt and signed off releases 1.0,
 1.1 and 2.0 as before and then built release 2.1 from synthesis to GDS and
@@ -619,7 +629,8 @@ signed it off with the release bars: ``SIGNOFF PASS`` with 28 checks, the
 figures record compared, every own check passing, the views built and held
 to the layout, and the abstract held to release 2.0's. Nothing is listed in
 ``signoff/pending``. Release 2.1 had been signed off with ``--record`` and
-then plainly (run 037), and run 038 gave the same figures.
+then plainly (run 037), and run 038 gave the same figures. Run 051 signs
+off the second issue (section Releases 1.2, 2.1 and 3.0, second issue).
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
@@ -831,9 +842,10 @@ signed them off as before, then built the grade from synthesis to GDS and
 signed it off with the release bars: ``SIGNOFF PASS`` with 29 checks, the
 figures record compared, every own check passing, the views built and held
 to the layout, and the abstract held to release 1.1's. Nothing is listed in
-``signoff/pending``. Runs 038 and 042 rebuilt and signed it off again with
-the same figures, and the views of run 038 other than the GDS have run
-031's SHA-256.
+``signoff/pending``. Runs 038, 042, 045 and 051 rebuilt and signed it off
+again with its figures record compared, and the views of run 038 other
+than the GDS have run 031's SHA-256. Run 051, at commit ``d0b5a87``, is
+its current sign-off.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1019,9 +1031,11 @@ GDS and signed it off, applied the ECO, and signed off release 1.1 with the
 release bars: ``SIGNOFF PASS`` with 30 checks, the figures record compared,
 every own check passing on both layouts, and the 1.1 views built and held
 to the layout. Nothing is listed in ``signoff/pending``. Runs 031, 038,
-042 and 045 rebuilt and signed off releases 1.0 and 1.1 again, from
-commits ``f468e9b``, ``e5b0543``, ``440f528`` and ``6c9860b``, with the
-same figures. Release 1.2 replaces 1.1 for a chip that needs the MTBF
+042, 045 and 051 rebuilt and signed off releases 1.0 and 1.1 again, from
+commits ``f468e9b``, ``e5b0543``, ``440f528``, ``6c9860b`` and
+``d0b5a87``, with the same figures. Run 051 is their current sign-off, and
+its ``build/handoff`` views of release 1.1 have run 023's SHA-256 in every
+file but the GDS view. Release 1.2 replaces 1.1 for a chip that needs the MTBF
 target.
 
 The change
@@ -1204,7 +1218,9 @@ macro, to chip integration. It was built from commit ``0cd5204`` by
 build folder (run 019, ``runs/019-release.rst``). The sign-off ended
 ``SIGNOFF PASS`` with the release bars, every own check of the project
 passed, and the hand-off views were built and held to the layout. Nothing
-is listed in ``signoff/pending``.
+is listed in ``signoff/pending``. Every later release run rebuilt and
+signed it off again, the last run 051 at commit ``d0b5a87`` (section
+Releases 1.2, 2.1 and 3.0, second issue).
 
 Contents
 ~~~~~~~~
