@@ -449,7 +449,7 @@ block                                    1.1e13       1.0e34       25.0
 ============================  =========  ===========  ===========  ===========
 
 Release 1.2 reaches 3.2e14 years at SS on the layout of its second issue
-(run 050, ``make eco2-sync-report``), with the same f_data bounds at
+(run 051, ``make eco2-sync-report``), with the same f_data bounds at
 1.125 GHz:
 
 ============================  =========  ===========  ===========  ===========
